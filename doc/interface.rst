@@ -392,7 +392,7 @@ Resets at the ports
    * - ``rst_n``
      - 4 ``clk`` cycles
      - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Pixels in the input buffer and results not yet transferred are lost, also a result whose ``m_axis_tvalid`` was high. The AHB-Lite port keeps working, and ``ERRORS``, ``DISCARDS`` and ``CONFIG_VALID`` return to 0 through the status copies.
-     - ``s_axis_tready`` stays low until the compute side has received and applied a configuration. No transfer is taken in the first cycle after release. The first frame is the first one whose ``tuser`` pixel arrives after that.
+     - ``s_axis_tready`` is low at the first six ``clk`` edges after ``rst_n`` rises, and then until the compute side has received and applied a configuration. When ``rst_n`` alone was asserted with no configuration transfer open or waiting (``BUSY`` = 0) and held for at least eight ``clk`` cycles, ``s_axis_tready`` is high at the seventh edge. The first frame is the first one whose ``tuser`` pixel arrives after that.
    * - ``hresetn``
      - 8 ``hclk`` cycles, with ``clk`` running
      - every AHB-Lite transfer is ignored, writes are lost, ``hrdata`` is 0, ``hreadyout`` is 1 and ``irq`` is 0. The registers hold their defaults. The streams go on with the applied set.

@@ -377,6 +377,13 @@ Every write uses the SRAM's bit mask and writes only its own fields.
 
 The slot assignment lets iteration 1 write T with L1 in a single access, and no front reads and writes one slot in the same step. With the front spacing and the candidate slot rule, every SRAM sees at most one access in a step and at most one in a cycle. The bank computes the requests to each SRAM from all fronts and asserts that at most one is active, and the testbench fails on a violation.
 
+Reads in a step
+---------------
+
+An SRAM is read only in a step in which a front uses its word. Positions are taken in raster order, so that a position past column 255 lies in the next row. At the step edge at which front f captures centre x, position x + L + 1 gives a row q and a column, and the bank of that column reads the SRAMs that the table above gives for front f and row q, at address column - 64s, unless the column is the first of a strip. The first column of a strip is read instead at the step edge at which it is x + L + 3. No other SRAM read is made, and no SRAM is accessed in a cycle without a step. The read register of an SRAM loads at the next step edge after its read, and at no other edge.
+
+At step edge k, counted from the first after ``rst_n``, the input front is at position k, so the centre of front f is k - 256 f - a - (f - 1) D. The fronts read in this way also through void rows and the rows before the first frame, whose slots are taken modulo 4 and 5 like those of any other row. Step edge 0 reads nothing, because ``rst_n`` clears the command registers.
+
 Every strip has the same register depth on its read, write-back and result paths, with repeaters alone on the long routes. L, w and the feeder's delay of T are thus one figure for all four strips.
 
 Edge exchange
@@ -477,6 +484,8 @@ Resets
 Each reset clears its own domain alone, and the handshakes recover from either reset in any cycle of a transfer.
 
 The minimum of ``rst_n`` lets both stages of the reset synchronizer be clocked low before release, with two cycles of margin. The minimum of ``hresetn`` outlasts the round trip of a request that was open when it was asserted. The compute side's synchronized ``req`` falls within three ``clk`` cycles and its ``ack`` within one more, and the fabric side sees that within three ``hclk`` cycles. The compute side can therefore no longer be sampling the transfer copy when the fabric side reloads it after release.
+
+The synchronizer's output rises at the second ``clk`` edge after ``rst_n`` rises, so every compute register is held in reset through that edge and can first leave its reset value at the third. The first change at a port is the rise of ``s_axis_tready``, which takes four more edges: ``req`` passes its synchronizer at the third and fourth, the set is staged at the fifth and the shadows load at the sixth. ``s_axis_tready`` is therefore low at the first six edges after ``rst_n`` rises, and high at the seventh when ``req`` is already high at the release. With no transfer open, the fabric side raises ``req`` at the fourth ``hclk`` edge after ``rst_n`` falls, which an ``rst_n`` of eight ``clk`` cycles outlasts. The rule at the ports is given in the Ophicleide-DDN interface specification, Resets at the ports.
 
 With both resets asserted together, each domain is cleared as above, and the release order is free. The compute side asks for a copy and the fabric side sends the defaults, and one transfer serves both.
 
