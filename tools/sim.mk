@@ -35,3 +35,23 @@ top-scan-check: $(BUILD)/top/6_final.odb $(TILE)/6_final.odb
 	  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SCAN_NETLIST) $(SCAN_TOP_NETLIST) \
 	  $(RTL_PACKAGE) scripts/scan_shift/scan_shift_tb.sv \
 	  +chains=$(BUILD)/top/scan_chains.txt +tile_chains=$(TILE)/scan_chains.txt | tee $(SCAN_TOP_SIM)/result.txt
+
+# The bench's runs with the SRAM reads, read register loads and exchange loads checked inside the
+# design against the schedule. Sign-off keeps its bench outside the design, so this build is separate.
+INSIDE_DIR := $(BUILD)/inside
+INSIDE_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
+INSIDE_RTL ?= $(RTL_TOP)
+
+.PHONY: inside-check
+inside-check:
+	mkdir -p $(INSIDE_DIR)
+	while read -r args; do \
+	  name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
+	  $(POPPY) sim --top ddn_tb_inside $(POPPY_OPTIONS) $(INSIDE_RTL) $(INSIDE_MODELS) tb/ddn_tb.sv \
+	    tb/ddn_tb_assertions.sv tb/inside/ddn_tb_inside.sv $$args +period_ns=7.5 > $(INSIDE_DIR)/$$name.log 2>&1 \
+	    && grep -q '^BENCH PASS$$' $(INSIDE_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(INSIDE_DIR)/$$name.log \
+	    || { echo "$$name: FAIL (log in $(INSIDE_DIR)/$$name.log)"; exit 1; }; \
+	  echo "$$name: $$(tail -n 1 $(INSIDE_DIR)/$$name.log)"; \
+	done < tb/runs.txt
