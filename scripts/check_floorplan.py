@@ -3,6 +3,7 @@
 
 usage:
   check_floorplan.py tile|top PLACED.def [--lef FILE]... [--config FILE]... [--pending FILE]
+  check_floorplan.py abstract FINAL.def --abstract BLOCK.lef --gds BLOCK.gds [--pending FILE]
   check_floorplan.py --self-test
 
 The LEF files default to the kit's technology, cell and SRAM views, plus
@@ -12,9 +13,16 @@ as floorplan.tile.utilization) stands in the pending file (signoff/pending)
 prints OPEN instead, and a listed key under which nothing fails is a failure.
 The utilization of the tile must lie within 2 points of 58%.
 
---self-test writes a small tile (LEF, a good DEF and a bad one) into a
-temporary folder, and passes when the good one passes and the bad one fails
-on exactly the checks that were broken in it.
+The abstract level compares a block's LEF with its final DEF and GDS: SIZE
+against the die, the OVERLAP obstruction against the DEF's outline and the
+GDS boundary (layer 189), and no pin or obstruction outside that outline.
+The DEF's outline is its DIEAREA polygon, or, for a rectangle, the die less
+the corner that its layer blockages hold on every layer.
+
+--self-test writes a small tile (LEF, a good DEF and a bad one) and a small
+L-shaped block (DEF, GDS, a good LEF and a rectangular one) into a temporary
+folder, and passes when the good ones pass and the bad ones fail on exactly
+the checks that were broken in them.
 """
 
 import argparse
@@ -30,6 +38,8 @@ SRAM = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 TILE_UTILIZATION = 58.0
 UTILIZATION_TOLERANCE = 2.0
 CHAIN_LIMIT = 800
+TILES = 4
+TILE_CHANNEL_LIMIT = 25.0
 PIN_LAYER = "Metal3"
 TOP_LAYER = {"tile": "Metal4", "top": "Metal5"}
 SUPPLY_LAYER = {"tile": "Metal5", "top": "TopMetal2"}
@@ -436,6 +446,22 @@ def check_sram_pairs(report, design, macros):
                 f"{len(upright)} R0 over {len(mirrored)} MX" + ("; " + ", ".join(wrong[:6]) if wrong else ""))
 
 
+def check_tile_channels(report, macros, lef):
+    tiles = sorted((footprint(place, lef["cells"][place["cell"]]), name) for name, place in macros.items()
+                   if place["cell"] == "ddn_tile" and place["at"])
+    wrong = []
+    gaps = []
+    for (left, left_name), (right, right_name) in zip(tiles, tiles[1:]):
+        gap = right[0] - left[2]
+        gaps.append(gap)
+        if abs(right[1] - left[1]) > 1e-3:
+            wrong.append(f"{right_name} not in line with {left_name}")
+        if gap < 0 or gap > TILE_CHANNEL_LIMIT + 1e-6:
+            wrong.append(f"{left_name} to {right_name} {gap:.2f} um")
+    detail = f"{len(tiles)} tiles in a row, channels " + ", ".join(f"{gap:.2f}" for gap in gaps) + " um"
+    report.item("tile_channels", len(tiles) == TILES and not wrong, detail + ("; " + ", ".join(wrong) if wrong else ""))
+
+
 def check_supplies(report, design, lef):
     explicit, wildcard = set(), {}
     for name, net in design["special"].items():
@@ -570,6 +596,143 @@ def check_chains(report, design, lef):
                 + ("; " + ", ".join(wrong[:6]) if wrong else ""))
 
 
+# abstract
+
+def read_outline(path):
+    """DIEAREA and the layer blockages of a DEF, in microns, with the outline that they give."""
+    scale, die, blocked = 1000.0, [], {}
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            words = line.replace("(", " ( ").replace(")", " ) ").split()
+            if words[:2] == ["UNITS", "DISTANCE"]:
+                scale = float(words[3])
+            elif words[:1] == ["DIEAREA"]:
+                numbers = [int(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
+                die = list(zip(numbers[0::2], numbers[1::2]))
+            elif words[:1] == ["BLOCKAGES"]:
+                inside = True
+            elif words[:2] == ["END", "BLOCKAGES"] or words[:1] in (["SPECIALNETS"], ["NETS"]):
+                break
+            elif inside and words[:2] == ["-", "LAYER"] and "RECT" in words:
+                numbers = [int(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
+                blocked.setdefault(tuple(numbers[:4]), set()).add(words[2])
+    if len(die) > 2:
+        return die, "DIEAREA polygon"
+    (x0, y0), (x1, y1) = die
+    layers = set().union(*blocked.values()) if blocked else set()
+    for (bx0, by0, bx1, by1), on in blocked.items():
+        if on == layers and bx1 == x1 and by1 == y1:
+            return ([(x0, y0), (x1, y0), (x1, by0), (bx0, by0), (bx0, y1), (x0, y1)],
+                    f"DIEAREA rectangle less the corner blocked on {len(layers)} layers")
+    return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)], "DIEAREA rectangle"
+
+
+def read_abstract(path):
+    """SIZE and the shapes of the first macro of a LEF: (owner, layer, points), owner a pin name or OBS."""
+    with open(path) as handle:
+        tokens = "\n".join(line.split("#")[0] for line in handle).replace(";", " ; ").split()
+    start = tokens.index("MACRO")
+    name = tokens[start + 1]
+    size, shapes = None, []
+    owner, layer = None, None
+    index = start + 2
+    while not (tokens[index] == "END" and tokens[index + 1] == name):
+        word = tokens[index]
+        if word == "SIZE" and owner is None:
+            size = (float(tokens[index + 1]), float(tokens[index + 3]))
+        elif word == "PIN":
+            owner = tokens[index + 1]
+        elif word == "OBS":
+            owner = "OBS"
+        elif word == "LAYER" and tokens[index + 2] == ";":
+            layer = tokens[index + 1]
+        elif word in ("RECT", "POLYGON"):
+            end = tokens.index(";", index)
+            numbers = [float(value) for value in tokens[index + 1:end] if value != "MASK"]
+            points = list(zip(numbers[0::2], numbers[1::2]))
+            if word == "RECT":
+                (x0, y0), (x1, y1) = points
+                points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+            shapes.append((owner, layer, points))
+            index = end
+        index += 1
+    return name, size, shapes
+
+
+def region(polygons, dbu):
+    import klayout.db as db
+    result = db.Region()
+    for points in polygons:
+        result.insert(db.Polygon([db.Point(round(x / dbu), round(y / dbu)) for x, y in points]))
+    return result.merged()
+
+
+def read_boundary(path, top_name):
+    """The merged boundary shapes (189/0 and 189/4) of the GDS's top cell itself, and the GDS's unit."""
+    import klayout.db as db
+    options = db.LoadLayoutOptions()
+    options.create_other_layers = False
+    for datatype in (0, 4):
+        options.layer_map.map(db.LayerInfo(189, datatype), datatype)
+    layout = db.Layout()
+    layout.read(path, options)
+    cell = layout.cell(top_name) or layout.top_cell()
+    result = db.Region()
+    for index in layout.layer_indexes():
+        result += db.Region(cell.shapes(index))
+    return result.merged(), layout.dbu
+
+
+def describe(difference, dbu):
+    boxes = [polygon.bbox() for polygon in difference.each()][:3]
+    return ", ".join(f"({box.left * dbu:.2f}, {box.bottom * dbu:.2f}) to ({box.right * dbu:.2f}, {box.top * dbu:.2f})"
+                     for box in boxes)
+
+
+def check_abstract(def_path, lef_path, gds_path, pending=()):
+    report = Report("abstract", set(pending))
+    outline, source = read_outline(def_path)
+    name, size, shapes = read_abstract(lef_path)
+    x0, y0, x1, y1 = bounds(outline)
+    report.item("size", size is not None and abs(size[0] - (x1 - x0)) < 1e-3 and abs(size[1] - (y1 - y0)) < 1e-3,
+                f"{name} SIZE {size[0]:.2f} x {size[1]:.2f} um, die {x1 - x0:.2f} x {y1 - y0:.2f} um"
+                if size else f"{name} has no SIZE")
+
+    boundary, dbu = read_boundary(gds_path, name)
+    expected = region([outline], dbu)
+    overlap = region([points for owner, layer, points in shapes if owner == "OBS" and layer == "OVERLAP"], dbu)
+    corners = sum(polygon.num_points() for polygon in overlap.each())
+    if overlap.is_empty():
+        report.item("outline_def", False, "no OVERLAP obstruction in the abstract")
+        report.item("outline_gds", False, "no OVERLAP obstruction in the abstract")
+    else:
+        difference = overlap ^ expected
+        report.item("outline_def", difference.is_empty(),
+                    f"OVERLAP outline of {corners} corners, DEF outline of {len(outline)} from the {source}"
+                    + (f"; differ at {describe(difference, dbu)}" if not difference.is_empty() else ""))
+        difference = overlap ^ boundary
+        report.item("outline_gds", not boundary.is_empty() and difference.is_empty(),
+                    "no boundary on layer 189 in the GDS" if boundary.is_empty() else
+                    f"OVERLAP outline, GDS boundary of {boundary.count()} polygon(s)"
+                    + (f"; differ at {describe(difference, dbu)}" if not difference.is_empty() else ""))
+
+    outside = {}
+    for owner, layer, points in shapes:
+        if layer == "OVERLAP":
+            continue
+        spill = region([points], dbu) - expected
+        if not spill.is_empty():
+            kind = "obstruction" if owner == "OBS" else "pin"
+            outside.setdefault(f"{kind} {owner if owner != 'OBS' else ''} on {layer}".replace("  ", " "), spill)
+    report.item("notch", not outside,
+                f"{len(shapes)} pin and obstruction shapes within the outline" if not outside else
+                f"{len(outside)} shape groups outside the outline: "
+                + ", ".join(f"{key} at {describe(spill, dbu)}" for key, spill in list(outside.items())[:4]))
+    report.close()
+    return report
+
+
 def check(level, def_path, lef_paths, config_paths, pending=()):
     lef = read_lef(lef_paths)
     design = read_def(def_path)
@@ -584,6 +747,7 @@ def check(level, def_path, lef_paths, config_paths, pending=()):
     macros = check_macros(report, design, lef, notch)
     if level == "top":
         check_sram_pairs(report, design, macros)
+        check_tile_channels(report, macros, lef)
     check_supplies(report, design, lef)
     check_layers(report, level, design, lef, config)
     check_chains(report, design, lef)
@@ -646,6 +810,90 @@ END DESIGN
 """
 
 
+ABSTRACT_DEF = """\
+VERSION 5.8 ;
+DESIGN block ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 60000 0 ) ( 60000 30000 ) ( 40000 30000 ) ( 40000 50000 ) ( 0 50000 ) ;
+END DESIGN
+"""
+
+ABSTRACT_LEF = """\
+VERSION 5.8 ;
+MACRO block
+  CLASS BLOCK ;
+  FOREIGN block 0 0 ;
+  SIZE 60 BY 50 ;
+  PIN a
+    DIRECTION INPUT ;
+    PORT
+      LAYER Metal3 ;
+        RECT 0 10 0.72 10.2 ;
+    END
+  END a
+  PIN VDD
+    USE POWER ;
+    PORT
+      LAYER Metal5 ;
+        RECT 1 40 39 42 ;
+        RECT 1 20 59 22 ;
+    END
+  END VDD
+  OBS
+    LAYER OVERLAP ;
+      POLYGON 0 0 60 0 60 30 40 30 40 50 0 50 ;
+    LAYER Metal1 ;
+      RECT 1 1 59 29 ;
+      RECT 1 29 39 49 ;
+  END
+END block
+"""
+
+
+def write_boundary(path, outline):
+    import klayout.db as db
+    layout = db.Layout()
+    layout.dbu = 0.001
+    cell = layout.create_cell("block")
+    cell.shapes(layout.layer(189, 4)).insert(
+        db.Polygon([db.Point(round(x * 1000), round(y * 1000)) for x, y in outline]))
+    layout.write(path)
+
+
+def self_test_abstract(folder):
+    outline = [(0, 0), (60, 0), (60, 30), (40, 30), (40, 50), (0, 50)]
+    blocked = "".join(f"    - LAYER {layer} RECT ( 40000 30000 ) ( 60000 50000 ) ;\n" for layer in ("Metal1", "Metal2"))
+    rectangle_def = ABSTRACT_DEF.replace(
+        "DIEAREA ( 0 0 ) ( 60000 0 ) ( 60000 30000 ) ( 40000 30000 ) ( 40000 50000 ) ( 0 50000 ) ;",
+        "DIEAREA ( 0 0 ) ( 60000 50000 ) ;\nBLOCKAGES 2 ;\n" + blocked + "END BLOCKAGES")
+    # the rectangular abstract: no outline, the notch obstructed, a supply strap across it
+    rectangle_lef = (ABSTRACT_LEF
+                     .replace("    LAYER OVERLAP ;\n      POLYGON 0 0 60 0 60 30 40 30 40 50 0 50 ;\n", "")
+                     .replace("RECT 1 40 39 42 ;", "RECT 1 40 59 42 ;")
+                     .replace("RECT 1 29 39 49 ;", "RECT 1 29 39 49 ;\n      RECT 40 30 60 50 ;"))
+    paths = {}
+    for name, text in (("block.def", ABSTRACT_DEF), ("rectangle.def", rectangle_def), ("good.lef", ABSTRACT_LEF),
+                       ("rectangle.lef", rectangle_lef)):
+        paths[name] = os.path.join(folder, name)
+        with open(paths[name], "w") as handle:
+            handle.write(text)
+    paths["block.gds"] = os.path.join(folder, "block.gds")
+    write_boundary(paths["block.gds"], outline)
+    failed = {}
+    for case, def_name, lef_name in (("good block", "block.def", "good.lef"),
+                                     ("good block, rectangular DIEAREA", "rectangle.def", "good.lef"),
+                                     ("rectangular abstract", "block.def", "rectangle.lef")):
+        print(f"-- {case}")
+        failed[case] = set(check_abstract(paths[def_name], paths[lef_name], paths["block.gds"]).failed)
+    expected = {"outline_def", "outline_gds", "notch"}
+    ok = not failed["good block"] and not failed["good block, rectangular DIEAREA"] \
+        and failed["rectangular abstract"] == expected
+    print(f"abstract self-test {'passed' if ok else 'failed'}: good block failed "
+          f"{sorted(failed['good block'] | failed['good block, rectangular DIEAREA']) or 'nothing'}, "
+          f"rectangular abstract failed {sorted(failed['rectangular abstract'])}, expected {sorted(expected)}")
+    return ok
+
+
 def self_test():
     # the bad tile: rows twice as long, one exchange pin moved to the north edge, the clock on Metal5
     bad = (TEST_DEF
@@ -663,18 +911,21 @@ def self_test():
         good_failed = check("tile", paths["good.def"], [paths["cells.lef"]], []).failed
         print("-- bad tile")
         bad_failed = set(check("tile", paths["bad.def"], [paths["cells.lef"]], []).failed)
+        abstract_ok = self_test_abstract(folder)
     ok = not good_failed and bad_failed == expected
     print(f"self-test {'passed' if ok else 'failed'}: good tile failed {good_failed or 'nothing'}, "
           f"bad tile failed {sorted(bad_failed)}, expected {sorted(expected)}")
-    return 0 if ok else 1
+    return 0 if ok and abstract_ok else 1
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("level", nargs="?", choices=("tile", "top"))
+    parser.add_argument("level", nargs="?", choices=("tile", "top", "abstract"))
     parser.add_argument("def_path", nargs="?", metavar="PLACED.def")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--config", action="append", default=[])
+    parser.add_argument("--abstract", metavar="BLOCK.lef")
+    parser.add_argument("--gds", metavar="BLOCK.gds")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
@@ -682,6 +933,15 @@ def main():
         return self_test()
     if not args.level or not args.def_path:
         parser.error("give a level and a DEF, or --self-test")
+    if args.level == "abstract":
+        missing = [path for path in (args.def_path, args.abstract, args.gds) if not path or not os.path.exists(path)]
+        if missing:
+            print(f"FAIL abstract: give a DEF, --abstract and --gds that exist, not {missing}")
+            return 1
+        report = check_abstract(args.def_path, args.abstract, args.gds, read_pending(args.pending))
+        verdict = "FAIL" if report.failed else "OPEN" if report.open else "PASS"
+        print(f"{verdict} abstract {args.abstract}: {len(report.failed)} checks failed, {len(report.open)} pending")
+        return 1 if report.failed else 0
     lefs = args.lef or [os.path.join(KIT, "sg13g2_tech.lef"), os.path.join(KIT, "sg13g2_stdcell.lef"),
                         os.path.join(KIT, SRAM + ".lef")] + (["build/tile/ddn_tile.lef"] if args.level == "top" else [])
     missing = [path for path in [args.def_path] + lefs + args.config if not os.path.exists(path)]

@@ -1,8 +1,9 @@
 # Timing of the routed top at one corner in one of two views: "model" times the top with the tile's
 # Liberty view and records each tile boundary path, "flat" links both levels' netlists, reads the
 # top's parasitics and each tile instance's own, and holds the boundary paths to the model's.
-# A boundary path's slack is read at the tile's port: at the model's pin, and at the hierarchical
-# pin of the linked tile.
+# A boundary path is the worst path through a tile's port, late and early: at the model's pin, and
+# at the hierarchical pin of the linked tile. Where FLAT_PATHS is set, the flat view also writes
+# each pair with its start and end points, and the paths that only one view times.
 set view $::env(FLAT_VIEW)
 set corner $::env(CORNER)
 set limit $::env(FLAT_LIMIT)
@@ -41,6 +42,15 @@ proc slack {pins side} {
   return $worst
 }
 
+# start and end point of the worst path through a pin
+proc ends {pin side} {
+  set path [lindex [find_timing_paths -through $pin -path_delay $side -sort_by_slack -group_path_count 1] 0]
+  if {$path eq ""} {
+    return [list "" ""]
+  }
+  return [list [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 proc show {value} {
   if {$value eq ""} {
     return "   -   "
@@ -56,16 +66,26 @@ puts [format "flat %s %s: setup wns %.3f ns tns %.3f ns, hold wns %.3f ns tns %.
 report_checks -path_delay max -digits 3 -fields {slew cap}
 report_checks -path_delay min -digits 3 -fields {slew cap}
 
+# Scan ports are left out unless FLAT_SKIP says otherwise. With the committed constraints each view
+# resolves the port budgets against its own reference register, and the top's scan ports then
+# differ between the views by the latency of the two registers; with the hand-off constraints,
+# whose reference pins are fixed, they compare like any other port.
+set skip scan_*
+if {[info exists ::env(FLAT_SKIP)]} {
+  set skip $::env(FLAT_SKIP)
+}
+
 if {$view eq "model"} {
   set file [open $table w]
   foreach tile $tiles {
     foreach pin [get_pins "$tile/*"] {
       set port [get_property $pin lib_pin_name]
       set direction [get_property $pin direction]
-      if {$port eq "clk" || [string match scan_* $port] || $direction ni {input output}} {
+      if {$port eq "clk" || ($skip ne "" && [string match $skip $port]) || $direction ni {input output}} {
         continue
       }
-      puts $file [join [list $tile $port $direction [slack $pin max] [slack $pin min]] "\t"]
+      puts $file [join [list $tile $port $direction [slack $pin max] [slack $pin min] {*}[ends $pin max] \
+        {*}[ends $pin min]] "\t"]
     }
   }
   close $file
@@ -74,21 +94,36 @@ if {$view eq "model"} {
 
 # the same boundary paths timed flat, against the model's slack
 set file [open $table]
+set paths ""
+if {[info exists ::env(FLAT_PATHS)]} {
+  set paths [open $::env(FLAT_PATHS) w]
+}
 set failures 0
 set compared 0
 set largest 0.0
 set exchange [dict create]
 while {[gets $file line] >= 0} {
-  lassign [split $line "\t"] tile port direction model_max model_min
+  lassign [split $line "\t"] tile port direction model_max model_min max_start max_end min_start min_end
   set pin [get_pins "$tile/$port"]
   set flat_max [slack $pin max]
   set flat_min [slack $pin min]
-  foreach side {max min} model [list $model_max $model_min] flat [list $flat_max $flat_min] {
-    if {$model eq "" || $flat eq ""} {
+  foreach side {max min} model [list $model_max $model_min] flat [list $flat_max $flat_min] \
+    model_ends [list [list $max_start $max_end] [list $min_start $min_end]] {
+    if {$model eq "" && $flat eq ""} {
+      continue
+    }
+    set difference ""
+    if {$model ne "" && $flat ne ""} {
+      set difference [format %.6f [expr {$flat - $model}]]
+    }
+    if {$paths ne ""} {
+      puts $paths [join [list $tile $port $direction $side $model $flat $difference {*}$model_ends \
+        {*}[ends $pin $side]] "\t"]
+    }
+    if {$difference eq ""} {
       continue
     }
     incr compared
-    set difference [expr {$flat - $model}]
     if {abs($difference) > abs($largest)} {
       set largest $difference
       set largest_pin "$tile/$port $side"
@@ -116,6 +151,9 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+if {$paths ne ""} {
+  close $paths
+}
 
 dict for {key sides} $exchange {
   set line "flat $corner: exchange into [lindex $key 0] [lindex $key 1]"
