@@ -7,6 +7,7 @@ THREADS := 4
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM := ihp-sg13g2
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+PYTHON_EXE ?= python3
 
 # sources
 RTL_PACKAGE := rtl/ddn_pkg.sv
@@ -40,27 +41,52 @@ include model/cases.mk
 clean-tile:
 	rm -rf $(BUILD)/tile/orfs $(BUILD)/tile/*.odb $(BUILD)/tile/*.def $(BUILD)/tile/*.sha1 $(BUILD)/synth/ddn_tile
 
-# hand-off views of both levels, with the tile models' accuracy against flat timing
-HANDOFF := $(BUILD)/handoff
+# hand-off views of both levels, with the tile models' accuracy against flat timing (tools/handoff.mk)
 .PHONY: handoff signoff
-handoff: tile-final top-final flat-timing
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/ddn_tile $(HANDOFF)/ddn_top $(HANDOFF)/model_accuracy
-	cp $(BUILD)/tile/ddn_tile.lef $(BUILD)/tile/ddn_tile.gds $(BUILD)/tile/ddn_tile_slow.lib \
-	  $(BUILD)/tile/ddn_tile_typ.lib $(BUILD)/tile/ddn_tile_fast.lib $(HANDOFF)/ddn_tile/
-	cp $(BUILD)/tile/6_final.v $(HANDOFF)/ddn_tile/ddn_tile.v
-	cp $(BUILD)/tile/6_final.spef $(HANDOFF)/ddn_tile/ddn_tile.spef
-	cp $(TILE_SDC) $(HANDOFF)/ddn_tile/
-	cp $(BUILD)/top/ddn_top.lef $(BUILD)/top/ddn_top.gds $(HANDOFF)/ddn_top/
-	cp $(BUILD)/top/6_final.v $(HANDOFF)/ddn_top/ddn_top.v
-	cp $(BUILD)/top/6_final.spef $(HANDOFF)/ddn_top/ddn_top.spef
-	cp $(TOP_SDC) $(HANDOFF)/ddn_top/
-	cp $(BUILD)/top/flat/boundary_*.tsv $(HANDOFF)/model_accuracy/
-	grep -h '^flat ' $(BUILD)/top/flat/flat_*.log > $(HANDOFF)/model_accuracy/summary.txt
-	ls -R $(HANDOFF)
+handoff: $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && ls -R ddn_tile ddn_top model_accuracy
 
-# Every level from RTL to GDS, the project's own checks, then the sign-off of the tile and of the top.
-# The constraints select their mode from DDN_MODE (func or shift), as the sign-off configurations set it.
-signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test
+# floorplan and scan targets of the routed top
+.PHONY: top-floorplan-check
+top-floorplan-check: top-final
+	$(PYTHON_EXE) scripts/check_floorplan.py top $(BUILD)/top/6_final.def --config flow/top/config.mk
+
+# Every level from RTL to GDS, the project's own checks, then the sign-off of the tile and of the top,
+# and the hand-off constraints read back against it. The constraints select their mode from DDN_MODE
+# (func or shift), as the sign-off configurations set it.
+signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test \
+    top-floorplan-check top-antenna-strict antenna-self-test
 	signoff run signoff/ddn_tile.toml
 	signoff run signoff/ddn_top.toml
+	$(MAKE) handoff-sdc-check
+
+# The tile's abstract carries no antenna areas, so the stock antenna check passes nets into the tiles
+# whatever their ratio. This stricter copy of the kit's antenna deck, generated from the installed kit
+# into the build folder, counts no driver as a diode and reads the top's merged GDS.
+ANTENNA := $(BUILD)/top/antenna
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_RATIO_LIMIT := 220
+.PHONY: top-antenna-strict
+top-antenna-strict: $(ANTENNA)/antenna.lyrdb
+	$(PYTHON_EXE) scripts/antenna_markers.py $< --limit $(ANTENNA_RATIO_LIMIT) | tee $(ANTENNA)/summary.txt
+
+$(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
+	mkdir -p $(ANTENNA)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $< > $@.part
+	grep -q '"d" => diode' $@.part
+	mv $@.part $@
+
+$(ANTENNA)/antenna.lyrdb: $(BUILD)/top/ddn_top.gds $(ANTENNA)/strict.drc
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=ddn_top -rd threads=$(THREADS) \
+	  -rd report=$(abspath $@).part > $(ANTENNA)/antenna.log 2>&1
+	mv $@.part $@
+
+# the deck and the judgement must flag one gate under a large Metal1 plate
+.PHONY: antenna-self-test
+antenna-self-test: $(ANTENNA)/strict.drc
+	mkdir -p $(ANTENNA)/self_test
+	$(PYTHON_EXE) scripts/antenna_markers.py --bad-layout $(ANTENNA)/self_test/bad.gds
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA)/self_test/bad.gds) -rd topcell=bad \
+	  -rd threads=$(THREADS) -rd report=$(abspath $(ANTENNA)/self_test/bad.lyrdb) > $(ANTENNA)/self_test/bad.log 2>&1
+	! $(PYTHON_EXE) scripts/antenna_markers.py $(ANTENNA)/self_test/bad.lyrdb --limit $(ANTENNA_RATIO_LIMIT)
