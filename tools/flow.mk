@@ -177,21 +177,41 @@ tile-cts: $(TILE)/4_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_route.odb
 
-# Views of the routed tile, with its extracted parasitics, in one session for each corner: with
-# several corners loaded, the fast model would take the slow clock to output. The views are written
-# from constraints without set_driving_cell, whose cell would else be counted into every arc.
+# Parasitics of each corner: one extraction with the kit's rules, which hold a single nominal model,
+# and the max and min RC corners as its capacitance times 1.12 and 0.88, as sign-off takes them.
+# OpenROAD's extractor stands in for this step: laypnr's, with the same rules on the same tile, gave
+# 3% more capacitance in all (6% at the median net) than sign-off's.
+OPENROAD := openroad
+OPEN_RUN = -exit -no_init -no_splash -threads $(THREADS)
+RCX_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RC_SCALE := SCALE_slow=1.12 SCALE_fast=0.88
+KIT_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(SRAM_LEF)
+TILE_SPEFS := $(TILE)/ddn_tile_slow.spef $(TILE)/ddn_tile_typ.spef $(TILE)/ddn_tile_fast.spef
+
+$(TILE)/corners.sha1: $(TILE)/6_final.odb FORCE
+	$(call stamp,$(TILE)/6_final.def flow/common/extract.tcl,$(TOOL_VERSIONS) $(RC_SCALE) $(shell $(OPENROAD) -version))
+
+$(TILE_SPEFS) &: $(TILE)/corners.sha1
+	env LEF_FILES="$(KIT_LEFS)" DEF_FILE=$(TILE)/6_final.def RCX_RULES=$(RCX_RULES) $(RC_SCALE) \
+	  SPEF_slow=$(TILE)/ddn_tile_slow.spef SPEF_typ=$(TILE)/ddn_tile_typ.spef SPEF_fast=$(TILE)/ddn_tile_fast.spef \
+	  $(OPENROAD) $(OPEN_RUN) flow/common/extract.tcl > $(TILE)/extract.log 2>&1
+	grep -q 'RCX-0045' $(TILE)/extract.log
+
+# Views of the routed tile, one session for each corner with that corner's parasitics: with several
+# corners loaded, the fast model would take the slow clock to output. The views are written from
+# constraints without set_driving_cell, whose cell would else be counted into every arc.
 TILE_VIEWS := $(TILE)/ddn_tile.lef $(TILE)/ddn_tile_slow.lib $(TILE)/ddn_tile_typ.lib $(TILE)/ddn_tile_fast.lib
 
-$(TILE)/views.sha1: $(TILE)/6_final.odb FORCE
-	$(call stamp,$(TILE)/6_final.def $(TILE)/6_final.spef $(TILE_SDC) flow/common/abstract.tcl flow/common/wire_rc.tcl,$(TOOL_VERSIONS))
+$(TILE)/views.sha1: $(TILE)/6_final.odb $(TILE_SPEFS) FORCE
+	$(call stamp,$(TILE)/6_final.def $(TILE_SPEFS) $(TILE_SDC) flow/common/abstract.tcl flow/common/wire_rc.tcl,$(TOOL_VERSIONS))
 
 $(TILE_VIEWS) &: $(TILE)/views.sha1
 	grep -v '^ *set_driving_cell' $(TILE_SDC) > $(TILE)/views.sdc
 	for corner in slow typ fast; do \
 	  lib=$(SLOW_LIB); [ $$corner = typ ] && lib=$(TYP_LIB); [ $$corner = fast ] && lib=$(FAST_LIB); \
 	  lef=; [ $$corner = slow ] && lef=LEF_OUT=$(TILE)/ddn_tile.lef; \
-	  env ODB_FILE=$(TILE)/6_final.odb SDC_FILE=$(TILE)/views.sdc SPEF_FILE=$(TILE)/6_final.spef LIB_FILES=$$lib \
-	    PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner LIB_OUT=$(TILE)/ddn_tile_$$corner.lib $$lef \
+	  env ODB_FILE=$(TILE)/6_final.odb SDC_FILE=$(TILE)/views.sdc SPEF_FILE=$(TILE)/ddn_tile_$$corner.spef \
+	    LIB_FILES=$$lib PLATFORM_DIR=$(PLATFORM_DIR) CORNER=$$corner LIB_OUT=$(TILE)/ddn_tile_$$corner.lib $$lef \
 	    $(LAYPNR_RUN) flow/common/abstract.tcl > $(TILE)/views_$$corner.log 2>&1 || exit 1; \
 	done
 

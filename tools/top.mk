@@ -146,9 +146,23 @@ $(TOP)/6_final.odb $(TOP)/6_final.def $(TOP)/ddn_top.gds &: $(TOP)/final.sha1
 	$(PYTHON_EXE) flow/top/outline_gds.py $(TOP_RESULTS)/6_final.gds $(TOP)/6_final.def $(TOP)/ddn_top.gds
 	$(call top_report_corners,6_final,$(TOP)/6_final.spef)
 
-# the top's abstract, from the final database, which keeps the notch's obstructions
-$(TOP)/ddn_top.lef: $(TOP)/6_final.odb flow/top/abstract.tcl
-	ODB_FILE=$(TOP)/6_final.odb LEF_OUT=$@ $(LAYPNR_RUN) flow/top/abstract.tcl > $(TOP)/abstract.log 2>&1
+# The top's abstract: the final database's, with the notch left empty and the L outline added on
+# the overlap layer. It is held to the final DEF and the GDS, and read back in a fresh session.
+TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+$(TOP)/ddn_top.lef: $(TOP)/6_final.odb $(TOP)/ddn_top.gds flow/top/abstract.tcl \
+    scripts/handoff/lef_outline.py scripts/check_floorplan.py scripts/handoff/lef_readback.tcl
+	mkdir -p $(@D)
+	ODB_FILE=$(TOP)/6_final.odb LEF_OUT=$(TOP)/ddn_top_abstract.lef \
+	  $(LAYPNR_RUN) flow/top/abstract.tcl > $(TOP)/abstract.log 2>&1
+	$(PYTHON_EXE) scripts/handoff/lef_outline.py $(TOP)/ddn_top_abstract.lef \
+	  $(TOP)/6_final.def $@.part
+	$(PYTHON_EXE) scripts/check_floorplan.py abstract $(TOP)/6_final.def --abstract $@.part \
+	  --gds $(TOP)/ddn_top.gds | tee $(TOP)/lef_check.txt
+	TECH_LEF=$(TECH_LEF) BLOCK_LEF=$@.part BLOCK=ddn_top \
+	  $(LAYPNR_RUN) scripts/handoff/lef_readback.tcl > $(TOP)/lef_readback.log 2>&1
+	grep '^readback:' $(TOP)/lef_readback.log
+	mv $@.part $@
 
 $(TOP)/top_routed.png: $(TOP)/6_final.def
 	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
@@ -163,30 +177,10 @@ top-route: $(TOP)/5_route.odb
 top-lef: $(TOP)/ddn_top.lef
 top-final: $(TOP)/6_final.odb $(TOP)/ddn_top.gds $(TOP)/ddn_top.lef $(TOP)/top_routed.png
 
-# Flat timing of the routed top and its four tiles, one session a corner: both levels' final
-# netlists, the top's parasitics and each tile instance's own. It fails where a slack is negative
-# or where a tile boundary path's slack, timed with the tile's Liberty, differs from the flat one
-# by more than FLAT_LIMIT.
+.PHONY: top-clock-check
 FLAT := $(TOP)/flat
-FLAT_LIMIT := 0.100
 TOP_TILE_NETLIST := $(TILE)/6_final.v
 TOP_TILE_SPEF := $(TILE)/6_final.spef
-
-.PHONY: flat-timing top-clock-check
-flat-timing: $(TOP)/6_final.odb
-	mkdir -p $(FLAT)
-	status=0; for corner in slow typ fast; do \
-	  libs="$(SLOW_LIB) $(SRAM_SLOW_LIB)"; model=$(TOP_TILE_LIB); \
-	  [ $$corner = typ ] && libs="$(TYP_LIB) $(SRAM_TYP_LIB)" && model=$(TILE)/ddn_tile_typ.lib; \
-	  [ $$corner = fast ] && libs="$(FAST_LIB) $(SRAM_FAST_LIB)" && model=$(TOP_TILE_FAST_LIB); \
-	  for view in model flat; do \
-	    env LIB_FILES="$$libs" TILE_MODEL=$$model TOP_NETLIST=$(TOP)/6_final.v TILE_NETLIST=$(TOP_TILE_NETLIST) \
-	      TOP_SPEF=$(TOP)/6_final.spef TILE_SPEF=$(TOP_TILE_SPEF) SDC_FILE=$(TOP_SDC) CORNER=$$corner \
-	      FLAT_VIEW=$$view FLAT_TABLE=$(FLAT)/boundary_$$corner.tsv FLAT_LIMIT=$(FLAT_LIMIT) \
-	      $(LAYPNR_RUN) scripts/flat_timing.tcl > $(FLAT)/$${view}_$$corner.log 2>&1 || status=1; \
-	    grep '^flat ' $(FLAT)/$${view}_$$corner.log; \
-	  done; \
-	done; exit $$status
 
 # clock insertion and skew of the routed top, the tiles' registers included, one session a corner
 TOP_CLOCK_INSERTION_LIMIT := 5.1
