@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, and S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, and F1 to F7 those of a review of the signed-off design and its hand-off views. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -105,3 +105,38 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - medium
      - The channels between SRAM pairs are 90 um. The west arm and the die grow to match, and the tile row and the notch are unchanged.
      - global-route overflow of the top at every layout run (runs 03 and 08)
+   * - F1
+     - The run records gave no timing paths, so a reader could not tell what limits either level or what would move it.
+     - medium
+     - The record of the sign-off runs carries excerpts of sign-off's own path reports: the three worst setup paths at the slow corner and the three worst hold paths at the fast corner in ``func`` at each level, and the worst ``hclk`` paths of the top, each with what limits it.
+     - runs/10
+   * - F2
+     - The top's DRC had never run with the kit's extra rules, and the tile's abstract has no antenna areas, so a top net into a tile pin could break the antenna rule in the GDS while the flow's antenna check and sign-off passed.
+     - medium
+     - The top's drc runs once with the extra rules in a configuration of its own. A stricter copy of the kit's antenna deck, which counts no driver as a diode, is generated from the installed kit and run on the top's merged GDS by ``make top-antenna-strict``, within ``make signoff``. Both found nothing; the diodes that the top's flow places beside every tile input and every cell input that a tile drives were already in place.
+     - runs/10 (extra-rules drc, strict antenna deck), ``antenna-self-test`` in CI
+   * - F3
+     - Four mutants passed every bench run: the compute reset synchronizer cut to one stage, which releases the compute domain one ``clk`` edge early; candidate slot 0 of bank 1 read with every read of iteration 3; the read register of depth slot 3 in bank 0 loaded after every write; and the tile window's west-load flag without reset. Needless SRAM reads cost power, since the SRAMs draw 126 of the top's 178.5 mW.
+     - medium
+     - The specification states the compute reset's release (``s_axis_tready`` low at the first six ``clk`` edges after ``rst_n`` rises and, with the request already up, high at the seventh) and which SRAM reads each step makes. The bench checks the release at every ``rst_n``, which kills the synchronizer mutant. The other three change nothing at the ports, and sign-off keeps its bench outside the design, so a separate build of the bench checks every SRAM pin, read register load and exchange load against the schedule. Those three still survive sign-off's mutant check.
+     - resets, protocol, registers and reset_min (release edge); ``make inside-check`` on all ten runs, in CI
+   * - F4
+     - The plan's size of 16,000 cells a tile was never corrected, although the tile synthesizes to 12,342 with ``CANDIDATES`` at its largest value, and the requirements' 79,000 cells as placed was never compared.
+     - low
+     - The specification gives the planned size of each level from trial synthesis with the reason that the estimate was high, and the README gives the placed cells of each level and sign-off's count over all levels against 79,000. Nothing is padded or cut.
+     - sign-off's size check and ``all_levels_cells`` (runs/10)
+   * - F5
+     - The README gave the fabric clock's slack only as lying within the compute clock's.
+     - low
+     - The README gives ``hclk``'s own setup and hold slack at each corner, from sign-off's paths of that clock.
+     - runs/10
+   * - F6
+     - The top's LEF was the die's rectangle with the notch obstructed on every layer, so the SoC could not place the laser timing generator in the 1064.64 x 1186.92 um corner.
+     - high
+     - The abstract is written from the final database with the notch's obstructions removed. It keeps the bounding box as SIZE and gives the L as a polygon on the OVERLAP layer, with no pin, obstruction or supply shape in the notch.
+     - the floorplan check's abstract mode against the final DEF and the GDS boundary, run by ``top-lef`` (it fails on the old LEF), its self-test in CI, and a fresh session that reads the LEF (runs/10)
+   * - F7
+     - The hand-off SDC sourced the sign-off tool's helper by its install path, so a timer without that file stopped at the first port budget.
+     - high
+     - Each level's SDC for each mode is written by the timer after the mode's constraints have run, with every port delay a number against a named reference register. ``rst_n`` is launched at ``clk``'s edge, so that the timer's setup check finds no unclocked input.
+     - ``make handoff-sdc-check``: a fresh read-back at every mode and corner, with the setup check clean and the worst slacks against sign-off's (runs/10)

@@ -765,27 +765,48 @@ The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns 
 Cells and throughput
 ====================
 
+The plan's estimates were 16,000 cells a tile and 15,000 for the top's own logic, 79,000 in all with the four
+tiles. Trial synthesis set the planned size, and the limits stay at twice the estimates.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 24 14 24 14 24
 
    * - item
      - estimate
+     - planned, from trial synthesis
      - limit
-     - result
+     - result at sign-off
    * - tile cells
      - 16,000
+     - 12,300, 2,500 flops
      - 32,000
-     - 12,342 at synthesis, 2,495 flops (run 01)
+     - 12,342 at synthesis, 2,495 flops, 11,942 without buffers and ties; 15,557 placed
    * - top cells, its own logic
      - 15,000
+     - 15,400, 5,000 flops
      - 30,000
-     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers (run 07)
+     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 37,869 placed
+   * - all levels, four tiles and the top
+     - 79,000
+     - 64,600
+     -
+     - 62,619 at synthesis without buffers and ties; 100,097 placed
    * - steps per frame
+     - 49,152
      - 49,152
      -
      - 256 x 192
    * - cycles per frame, back-to-back frames
      - 49,152
+     - 49,152
      - 49,200
      - 49,152, from the last pixel of the second output frame to that of the third in the workload run
+
+The tile came out a quarter below its estimate, although ``CANDIDATES`` is at 4, its largest allowed value.
+The estimate assumed about 3,000 flops a tile, and the 18-step pipeline needs 2,495. The plan gave no figure
+for the combinational logic, so the rest of the difference cannot be assigned to a unit; the median is the
+largest part of it, with 5,256 cells at trial synthesis. The top's own logic met its estimate. The placed
+counts are those of the routed layouts without fill cells. They include the clock trees, the repair and hold
+buffers, the tie cells and the antenna diodes, which add a quarter to the tile and more than double the top.
+The routed top holds 9,923 buffers, 5,296 inverters, 7,359 tie cells and 1,699 antenna diodes.
