@@ -109,6 +109,16 @@ run stands beside this table.
      - 0
      - 283,580 / 607,820
      - `09-signoff-both-levels.rst`_
+   * - 10
+     - both
+     - whole sign-off and release, PASS
+     - +0.303 / +0.474
+     - 0
+     - +0.092 / +0.058
+     - 0
+     - 0
+     - 283,580 / 614,130
+     - `10-closure-handoff.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -119,3 +129,4 @@ run stands beside this table.
 .. _07-top-signoff-1.rst: 07-top-signoff-1.rst
 .. _08-overflow-rc-exchange.rst: 08-overflow-rc-exchange.rst
 .. _09-signoff-both-levels.rst: 09-signoff-both-levels.rst
+.. _10-closure-handoff.rst: 10-closure-handoff.rst
