@@ -73,7 +73,7 @@ $(TOP)/2_floorplan.odb $(TOP)/2_floorplan.def &: $(TOP)/floorplan.sha1
 	grep -h '^outline:\|^pins:' $(TOP_LOGS)/2_1_floorplan.log
 	grep -h 'PSM-' $(TOP_LOGS)/2_4_floorplan_pdn.log
 
-$(TOP)/place.sha1: FORCE
+$(TOP)/place.sha1: $(TOP)/2_floorplan.odb FORCE
 	$(call stamp,$(TOP)/floorplan.sha1 $(TOP_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(TOP)/3_place.odb $(TOP)/3_place.def &: $(TOP)/place.sha1 $(TOP)/2_floorplan.odb
