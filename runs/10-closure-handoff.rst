@@ -152,15 +152,30 @@ The top's drc with the kit's extra rules ran in a configuration of its own (``si
 
   PASS  drc          3 of 3 items passed, 3267 s
 
-The run on this GDS is given below. The strict antenna deck (``make top-antenna-strict``), which counts no
-driver as a diode, ran on the top's merged GDS in 14 minutes::
+On this run's GDS it passed again, in 59 minutes::
 
-  antenna: 0 markers (none); 0 within ratio 220, 0 failing
+  PASS  drc          3 of 3 items passed, 3556 s
+
+The strict antenna deck (``make top-antenna-strict``), which counts no driver as a diode, found nothing on
+the GDS of runs/09. On this run's GDS it ran in 14 minutes and found two gates over the kit's ratio of 200,
+both within the 220 that may stand::
+
+  stands Ant.b_Metal3 at 3017.57,544.92: cumulative ratio 200.0
+  stands Ant.b_Metal3 at 3017.57,546.79: cumulative ratio 200.0
+  antenna: 10 markers (Ant.b_Metal3 2, Ant.b_Metal4 2, Ant.b_Metal5 2, Ant.b_TopMetal1 2, Ant.b_TopMetal2 2);
+    10 within ratio 220, 0 failing
+
+Both are gates of ``input2621``, the input buffer of ``east_in[38]`` in tile 3, which the markers repeat at
+each higher metal. Tile 3's ``east_in[37:43]`` are tied at the top through buffers of the tie cell's fanout
+(``rebuffer18642``, then ``fanout22247``, added by the repair after global routing), and the final netlist
+has no diode on the net that reaches those pins. Why the diodes placed before global routing are missing
+there was not traced. Placing the tile diodes after that repair, or giving each tied tile input its own tie
+cell, would protect the net; neither was done, since the ratio stands.
 
 ``make antenna-self-test`` draws one gate under a 29 x 29 um Metal1 plate, which fails at every metal with a
 cumulative ratio of 5567.5. The top's flow places 1,692 diodes beside the tiles' inputs and the cells that
-the tiles drive, so the nets that cross a tile's edge are protected although its abstract has no antenna
-areas.
+the tiles drive before global routing, so the nets that cross a tile's edge are protected although its
+abstract has no antenna areas.
 
 The top's floorplan check on the final DEF passed every item, channels between tiles included::
 
