@@ -119,6 +119,16 @@ run stands beside this table.
      - 0
      - 283,580 / 614,130
      - `10-closure-handoff.rst`_
+   * - 11
+     - both
+     - release runs, make signoff from a clean clone
+     - +0.303 / +0.474
+     - 0
+     - +0.092 / +0.058
+     - 0
+     - 0
+     - 283,580 / 614,130
+     - `11-release-1.0.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -130,3 +140,4 @@ run stands beside this table.
 .. _08-overflow-rc-exchange.rst: 08-overflow-rc-exchange.rst
 .. _09-signoff-both-levels.rst: 09-signoff-both-levels.rst
 .. _10-closure-handoff.rst: 10-closure-handoff.rst
+.. _11-release-1.0.rst: 11-release-1.0.rst
