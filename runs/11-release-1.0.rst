@@ -40,7 +40,7 @@ antenna deck and its self-test, the sign-off of both levels and the hand-off SDC
   rc=0 wall=2553 s
 
 The wall time was 42 minutes 33 seconds at four threads a tool, with the top's extra-rules drc running beside
-it. The synthesis, layout and sign-off figures equal those of runs/10, and the final DEFs of both levels are
+it for the first 27 minutes. The synthesis, layout and sign-off figures equal those of runs/10, and the final DEFs of both levels are
 identical to the working build's.
 
 Not checked
