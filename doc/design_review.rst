@@ -113,7 +113,7 @@ The testbench runs named below are those of the top-level testbench. Checks name
    * - F2
      - The top's DRC had never run with the kit's extra rules, and the tile's abstract has no antenna areas, so a top net into a tile pin could break the antenna rule in the GDS while the flow's antenna check and sign-off passed.
      - medium
-     - The top's drc runs once with the extra rules in a configuration of its own. A stricter copy of the kit's antenna deck, which counts no driver as a diode, is generated from the installed kit and run on the top's merged GDS by ``make top-antenna-strict``, within ``make signoff``. The extra rules found nothing. The strict deck found two gates at a cumulative ratio of 200.0 against 200, within the 220 that may stand: the input buffer of ``east_in[38]`` in tile 3, whose tie net, rebuilt behind fanout buffers by the repair after global routing, carries no diode. Left as it stands.
+     - The top's drc runs once with the extra rules in a configuration of its own. A stricter copy of the kit's antenna deck, which counts no driver as a diode, is generated from the installed kit and run on the top's merged GDS by ``make top-antenna-strict``, within ``make signoff``. The extra rules found nothing. The strict deck found two gates at a cumulative ratio of 200.0 against 200, within the 220 that may stand: the input buffer of ``east_in[38]`` in tile 3, whose diodes the repair after global routing moved behind another fanout buffer than the pins'. Left as it stands.
      - runs/10 (extra-rules drc, strict antenna deck), ``antenna-self-test`` in CI
    * - F3
      - Four mutants passed every bench run: the compute reset synchronizer cut to one stage, which releases the compute domain one ``clk`` edge early; candidate slot 0 of bank 1 read with every read of iteration 3; the read register of depth slot 3 in bank 0 loaded after every write; and the tile window's west-load flag without reset. Needless SRAM reads cost power, since the SRAMs draw 126 of the top's 178.5 mW.

@@ -167,10 +167,12 @@ both within the 220 that may stand::
 
 Both are gates of ``input2621``, the input buffer of ``east_in[38]`` in tile 3, which the markers repeat at
 each higher metal. Tile 3's ``east_in[37:43]`` are tied at the top through buffers of the tie cell's fanout
-(``rebuffer18642``, then ``fanout22247``, added by the repair after global routing), and the final netlist
-has no diode on the net that reaches those pins. Why the diodes placed before global routing are missing
-there was not traced. Placing the tile diodes after that repair, or giving each tied tile input its own tie
-cell, would protect the net; neither was done, since the ratio stands.
+(``rebuffer18642``). The flow placed their diodes on that net before global routing, where no site is free
+east of tile 3, so they were legalized above the tile. The repair after global routing then split the net's
+loads by place between two new buffers: ``fanout22247`` drives the seven pins and ``fanout22246`` the diodes
+(``tile_diode_1404`` and its neighbours, on ``net22156``). Placing the tile diodes after that repair, or
+keeping the repair off the nets into tile inputs, would protect the pins; neither was done, since the ratio
+stands.
 
 ``make antenna-self-test`` draws one gate under a 29 x 29 um Metal1 plate, which fails at every metal with a
 cumulative ratio of 5567.5. The top's flow places 1,692 diodes beside the tiles' inputs and the cells that
