@@ -599,7 +599,8 @@ def check_chains(report, design, lef):
 # abstract
 
 def read_outline(path):
-    """DIEAREA and the layer blockages of a DEF, in microns, with the outline that they give."""
+    """The outline that a DEF's DIEAREA and layer blockages give, in microns, with the notch (the
+    north-east corner blocked on every blocked layer, or None) and how the outline was found."""
     scale, die, blocked = 1000.0, [], {}
     inside = False
     with open(path) as handle:
@@ -618,14 +619,15 @@ def read_outline(path):
                 numbers = [int(word) / scale for word in words if re.fullmatch(r"-?\d+", word)]
                 blocked.setdefault(tuple(numbers[:4]), set()).add(words[2])
     if len(die) > 2:
-        return die, "DIEAREA polygon"
+        return die, None, "DIEAREA polygon"
     (x0, y0), (x1, y1) = die
     layers = set().union(*blocked.values()) if blocked else set()
-    for (bx0, by0, bx1, by1), on in blocked.items():
+    for notch, on in blocked.items():
+        bx0, by0, bx1, by1 = notch
         if on == layers and bx1 == x1 and by1 == y1:
-            return ([(x0, y0), (x1, y0), (x1, by0), (bx0, by0), (bx0, y1), (x0, y1)],
+            return ([(x0, y0), (x1, y0), (x1, by0), (bx0, by0), (bx0, y1), (x0, y1)], notch,
                     f"DIEAREA rectangle less the corner blocked on {len(layers)} layers")
-    return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)], "DIEAREA rectangle"
+    return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)], None, "DIEAREA rectangle"
 
 
 def read_abstract(path):
@@ -692,7 +694,7 @@ def describe(difference, dbu):
 
 def check_abstract(def_path, lef_path, gds_path, pending=()):
     report = Report("abstract", set(pending))
-    outline, source = read_outline(def_path)
+    outline, _, source = read_outline(def_path)
     name, size, shapes = read_abstract(lef_path)
     x0, y0, x1, y1 = bounds(outline)
     report.item("size", size is not None and abs(size[0] - (x1 - x0)) < 1e-3 and abs(size[1] - (y1 - y0)) < 1e-3,

@@ -1,46 +1,15 @@
 #!/usr/bin/env python3
 """usage: lef_outline.py ABSTRACT.lef FINAL.def OUT.lef"""
 
+import os
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from check_floorplan import read_outline  # noqa: E402
 
 
 def number(value):
     return f"{value:.3f}".rstrip("0").rstrip(".")
-
-
-# The outline is the DIEAREA polygon, or, for a rectangle, the die less the corner that the layer
-# blockages hold on every blocked layer, as the floorplan draws the notch.
-def read_outline(path):
-    with open(path) as handle:
-        tokens = handle.read().replace(";", " ; ").replace("(", " ( ").replace(")", " ) ").split()
-    scale = 1000.0
-    die = []
-    blocked = {}
-    for index, word in enumerate(tokens):
-        if word == "UNITS" and tokens[index + 1] == "DISTANCE":
-            scale = float(tokens[index + 3])
-        elif word == "DIEAREA":
-            at = index + 1
-            while tokens[at] != ";":
-                if tokens[at] == "(":
-                    die.append((int(tokens[at + 1]) / scale, int(tokens[at + 2]) / scale))
-                    at += 4
-                else:
-                    at += 1
-        elif word == "-" and tokens[index + 1] == "LAYER" and "RECT" in tokens[index:index + 8]:
-            at = tokens.index("RECT", index)
-            rect = tuple(int(tokens[at + offset]) / scale for offset in (2, 3, 6, 7))
-            blocked.setdefault(rect, set()).add(tokens[index + 2])
-    if len(die) > 2:
-        return die, None
-    (x0, y0), (x1, y1) = die
-    layers = set().union(*blocked.values()) if blocked else set()
-    corner = [rect for rect, on in blocked.items() if on == layers and rect[2] == x1 and rect[3] == y1]
-    if not corner:
-        return [(x0, y0), (x1, y0), (x1, y1), (x0, y1)], None
-    notch = corner[0]
-    outline = [(x0, y0), (x1, y0), (x1, notch[1]), (notch[0], notch[1]), (notch[0], y1), (x0, y1)]
-    return outline, notch
 
 
 def trim(rect, notch):
@@ -58,7 +27,7 @@ def trim(rect, notch):
 
 def main():
     abstract, final_def, target = sys.argv[1:4]
-    outline, notch = read_outline(final_def)
+    outline, notch, _ = read_outline(final_def)
     with open(abstract) as handle:
         lines = handle.read().splitlines()
 
