@@ -77,9 +77,14 @@ $(ANTENNA)/strict.drc: $(ANTENNA_DECKS)/antenna.drc
 	grep -q '"d" => diode' $@.part
 	mv $@.part $@
 
+# $(1) GDS, $(2) top cell, $(3) report, $(4) log; the deck takes paths from the GDS's folder, so all are absolute
+define strict_antenna
+	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(1)) -rd topcell=$(2) -rd threads=$(THREADS) \
+	  -rd report=$(abspath $(3)) > $(4) 2>&1
+endef
+
 $(ANTENNA)/antenna.lyrdb: $(BUILD)/top/ddn_top.gds $(ANTENNA)/strict.drc
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $<) -rd topcell=ddn_top -rd threads=$(THREADS) \
-	  -rd report=$(abspath $@).part > $(ANTENNA)/antenna.log 2>&1
+	$(call strict_antenna,$<,ddn_top,$@.part,$(ANTENNA)/antenna.log)
 	mv $@.part $@
 
 # the deck and the judgement must flag one gate under a large Metal1 plate
@@ -87,6 +92,5 @@ $(ANTENNA)/antenna.lyrdb: $(BUILD)/top/ddn_top.gds $(ANTENNA)/strict.drc
 antenna-self-test: $(ANTENNA)/strict.drc
 	mkdir -p $(ANTENNA)/self_test
 	$(PYTHON_EXE) scripts/antenna_markers.py --bad-layout $(ANTENNA)/self_test/bad.gds
-	klayout -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(ANTENNA)/self_test/bad.gds) -rd topcell=bad \
-	  -rd threads=$(THREADS) -rd report=$(abspath $(ANTENNA)/self_test/bad.lyrdb) > $(ANTENNA)/self_test/bad.log 2>&1
+	$(call strict_antenna,$(ANTENNA)/self_test/bad.gds,bad,$(ANTENNA)/self_test/bad.lyrdb,$(ANTENNA)/self_test/bad.log)
 	! $(PYTHON_EXE) scripts/antenna_markers.py $(ANTENNA)/self_test/bad.lyrdb --limit $(ANTENNA_RATIO_LIMIT)
