@@ -2,10 +2,20 @@ PYTHON ?= python3
 CASES_DIR ?= tests/cases
 MODEL_ENV := PYTHONDONTWRITEBYTECODE=1
 
+# pytest for the model tests, as CI pins it
+PYTEST_VERSION := 9.2.0
+MODEL_PACKAGES := $(abspath $(BUILD))/model/packages
+MODEL_TEST_ENV := $(MODEL_ENV) PYTHONPATH=$(MODEL_PACKAGES)$${PYTHONPATH:+:$$PYTHONPATH}
+
 .PHONY: cases model-test
 
 cases:
 	$(MODEL_ENV) $(PYTHON) model/make_cases.py --out $(CASES_DIR)
 
+# Where the interpreter has no pytest, it is installed into the build folder. A --user install is
+# refused inside a virtual environment and by an externally managed Python, and --target is not.
 model-test:
-	$(MODEL_ENV) $(PYTHON) -m pytest model -q -p no:cacheprovider
+	$(MODEL_TEST_ENV) $(PYTHON) -c 'import pytest' 2> /dev/null \
+	  || $(PYTHON) -m pip install --quiet --disable-pip-version-check --upgrade --target $(MODEL_PACKAGES) \
+	  pytest==$(PYTEST_VERSION)
+	$(MODEL_TEST_ENV) $(PYTHON) -m pytest model -q -p no:cacheprovider
