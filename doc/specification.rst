@@ -523,7 +523,7 @@ Clock gates (sg13g2_slgcp_1) hold each pipeline stage group of a tile, the feede
 Floorplan
 =========
 
-The figures in this section are those of the trial synthesis and the layout (runs 01 to 08). The formulas stay.
+The tile figures in this section are those of the trial synthesis and the layout (runs 01 to 08), and the top figures those of release 1.1 (runs/12). The formulas stay.
 
 Tile outline
 ------------
@@ -563,31 +563,39 @@ Tile pins are placed as follows.
 Top outline
 -----------
 
-The top is an L. Its north-east corner, a third of the width by two fifths of the height, is left to the laser timing generator, and no cell, wire or pin of the block enters it.
+The top is an L. Its north-east corner, a third of the width by two fifths of the height, is left to the laser timing generator, and no cell, wire or pin of the block enters it. The outline is set by the SRAMs and the wires between them, not by the logic, so it is planned from the macros and from counts of the nets that cross each corridor.
 
 .. code-block:: text
 
-    y = H   +-------------------------------+ . . . . . . . . . . . .
-            | register block (AHB-Lite pins)|                        .
-            | bank 1         | bank 3       |   laser timing         .
-            |                |              |   generator            .
-            |                |              |   (W/3 x 2H/5)         .
-    y=3H/5  | bank 0         | bank 2       +------------------------+
-            |                |          spine   east bus field     |
-            | feeder, collector (streams)   |   (banks 2, 3 to     |
-            |                |              |    tiles 2, 3)       |
-            +-------+--+-------+--+-------+--+-------+---------------+
-            |tile 0 |  |tile 1 |  |tile 2 |  |tile 3 |
-            +-------+  +-------+  +-------+  +-------+
-            0                                                  x = W
+    y = H    +-----------------------------------+. . . . . . . . . . . .
+             | register block (AHB-Lite pins)    |                       .
+             | bank 1          | bank 1 (3)      |   laser timing        .
+             |                 | bank 2          |   generator           .
+             | bank 0          |                 |   (W/3 x 2H/5)        .
+    y = 3H/5 |                 | bank 3 (3)      +-----------------------+
+             |  west     gap   |  spine      inner   bank 3 (6)  east    |
+             |  strip          |             corridor            strip   |
+             | port band: feeder, collector, bank ports    notch band    |
+             +-------+--+-------+--+-------+--+-------+------------------+
+             |tile 0 |  |tile 1 |  |tile 2 |  |tile 3 |
+             +-------+  +-------+  +-------+  +-------+
+             0                                                   x = W
 
-The width follows from the row of tiles, with the margin m at each die edge and a channel c between tiles.
+The width follows from the row of tiles, with the margin m\ :sub:`x` at each die edge and a channel c between tiles, or from the west arm, whichever is wider. The west arm is two thirds of the die wide and holds the west strip s, two SRAM columns, the gap g between them and the spine p next to the notch.
 
-    W = 2 m + 4 w\ :sub:`tile` + 3 c
+    W = max(2 m\ :sub:`x` + 4 w\ :sub:`tile` + 3 c, 3/2 (m\ :sub:`x` + s + 2 w\ :sub:`sram` + g + p))
 
-The height follows from the west arm, which stands on the tiles and holds the two SRAM columns between a band for the feeder, collector and bank ports of banks 0 and 1, and a band for the register block under the north edge.
+The height follows from the taller column of the west arm, which stands on the port band above the tiles and under the register band at the north edge. A column is a single SRAM at its foot and seven facing pairs, and a pair takes two macros, its channel and the 4 um between the backs of neighbouring pairs, rounded up to whole rows.
 
-    H = 2 m + h\ :sub:`tile` + b\ :sub:`feeder` + 9 (2 h\ :sub:`sram` + 90) + 8 g + b\ :sub:`regs`
+    H = 2 m\ :sub:`y` + h\ :sub:`tile` + b\ :sub:`port` + h\ :sub:`column` + b\ :sub:`regs`
+
+The arm under the notch is W/3 wide and 3H/5 - m\ :sub:`y` - h\ :sub:`tile` - 4 um tall above the tiles, less the keep-out of m\ :sub:`y` under the notch. It holds one column of three pairs, which must leave at least the port band's 151.2 um (40 rows) below it. With the plan's widths the die becomes
+
+    W = 3/2 (10.08 + 91.04 + 2 x 784.48 + 338.40 + 61.28) = 3104.64 um (the tile row needs 2947.20 um)
+
+    H = 2 x 11.34 + 676.62 + 167.94 + 1714.50 + 45.36 = 2627.10 um
+
+where the port band is 151.2 um and the rest of the rounding of H to five rows. The arm under the notch is then 1576.26 - 11.34 - 676.62 - 4 = 884.30 um tall above the tiles, which takes the notch column's 644.76 um, its 4 um halo, the keep-out of 11.34 um and a band of 226.44 um below it.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -596,39 +604,123 @@ The height follows from the west arm, which stands on the tiles and holds the tw
    * - item
      - value
    * - die, W x H
-     - 3193.92 x 2967.30 um
-   * - core margin, x and y
+     - 3104.64 x 2627.10 um, 8,156,200 um\ :sup:`2` (the L alone 7,068,706 um\ :sup:`2`)
+   * - core margin m\ :sub:`x` and m\ :sub:`y`
      - 10.08 um, 11.34 um
    * - tiles, channel c between them
      - 716.64 x 676.62 um, 20.16 um (25 um at most)
    * - notch, W/3 x 2H/5
-     - 1064.64 x 1186.92 um, from (2129.28, 1780.38) to the north-east corner
-   * - SRAM h\ :sub:`sram` x width
+     - 1034.88 x 1050.84 um, from (2069.76, 1576.26) to the north-east corner
+   * - SRAM h\ :sub:`sram` x w\ :sub:`sram`
      - 64.36 x 784.48 um
-   * - SRAM columns
-     - at x = 101.12 and 1224.00 um, from y = 850.50 um, 2002.88 um tall, pair pitch 223.02 um
-   * - channel inside a facing pair
-     - 90 um
-   * - west strip, gap between the columns, spine
-     - 91.04 um, 338.40 um, 120.80 um
-   * - band between the tiles and the SRAM columns
-     - 162.54 um
+   * - west column
+     - x = 101.12 um, y = 935.28 to 2570.40 um (1635.12 um)
+   * - east column
+     - x = 1224.00 um, y = 855.90 to 2570.40 um (1714.50 um)
+   * - notch column
+     - x = 2275.20 um, y = 914.40 to 1559.16 um (644.76 um)
+   * - west strip s, gap g, spine p, east strip
+     - 91.04, 338.40, 61.28, 34.88 um
+   * - port band b\ :sub:`port`, band under the notch column, register band b\ :sub:`regs`
+     - 167.94, 226.44, 45.36 um (12 rows)
    * - top cells at synthesis
-     - 346,233 um\ :sup:`2` in 4,008,932 um\ :sup:`2` of free core (8.6%)
-
-The die is set by the macros, not by the logic. Nothing but Metal5 crosses an SRAM, and only in the horizontal direction, so every vertical signal of the west arm uses the west strip, the gap between the columns or the spine, and each channel carries its pair's read and write data on Metal3 and Metal5. The channels, planned at 60 um, are 90 um wide, and the gap and spine widths come from counting the nets that cross them at global routing.
+     - 346,233 um\ :sup:`2` in 2,874,555 um\ :sup:`2` of free core (12.0%)
 
 SRAM placement
 --------------
 
-The SRAMs stand in two columns in the west arm, each bank being one strip's nine SRAMs in one column. Banks 0 and 1 form the west column and feed tiles 0 and 1 below them. Banks 2 and 3 form the east column, nearest the inner corner, because their tiles lie under the notch. The SRAMs stand in facing pairs, R0 under MX, so that the pins of both, all on one long edge on Metal2, face a 90-um channel between them. The channel holds the pair's read registers and write drivers. Its 784 x 90 um take the 128 read-register flops of the pair (about 8,100 um\ :sup:`2`) at 11%, which leaves room for the write drivers and hold padding.
+The SRAMs stand in facing pairs, MX under R0, so that the pins of both, all on one long edge on Metal2, face the channel between them. Nothing but Metal5 crosses an SRAM, and only in the horizontal direction, so each channel carries its pair's read and write data on Metal3 and Metal5 out of its ends, and every vertical wire uses the corridors beside the columns.
 
-The write data, mask and address nets are shared per bank, so that the hold padding that the SRAM inputs need (up to 1.05 ns of hold at the slow corner) sits once before the fanout. The BIST inputs are tied through shared tie cells.
+Each column of the west arm holds fifteen SRAMs. The single SRAM at its foot is R0 and faces the port band, and seven pairs stand above it. The arm under the notch holds one column of three pairs, nearest tiles 2 and 3. Six SRAMs there and fifteen in each west column mean that two banks are split between two places.
 
-East bus field
---------------
+.. list-table:: SRAMs by column, bottom up
+   :header-rows: 1
+   :widths: 16 84
 
-The bank ports of banks 2 and 3 (about 170 bits each) and the configuration of tiles 2 and 3 run down the spine east of the SRAM columns, across the inner corner and through the east bus field to the tiles' north edges. The corner holds no cells other than the bus registers and repeaters, and it is the place to watch for congestion. The longest of these routes, bank 3 to tile 3, takes about 3.1 ns at the slow corner with repeaters.
+   * - column
+     - SRAMs
+   * - west
+     - bank 0 candidate slots 0 to 3 and depth slots 0 to 4, then bank 1 candidate slots 0 to 3 and depth slots 0 and 1
+   * - east
+     - bank 3 candidate slots 0 to 2, bank 2 (all nine), then bank 1 depth slots 2 to 4
+   * - notch
+     - bank 3 candidate slot 3 and depth slots 0 to 4
+
+Bank 0 stands over tile 0 and bank 2 nearest tile 2. Bank 3's three SRAMs in the east column stand at its foot, nearest the band that leads under the notch column to tile 3. Bank 1's three SRAMs in the east column stand at its top, across the gap from the rest of bank 1.
+
+A split bank keeps the stages that the RTL gives it. A read register stands wherever the placer puts it, and each SRAM output pin drives one sg13g2_buf_8 placed beside the pin, since the output may carry only 64 fF. The far read registers reach the bank port register in one cycle, over at most the gap or the band under the notch column. The write command registers reach both parts' SRAMs in one cycle, and the hold padding of the SRAM inputs (up to 1.05 ns at the slow corner) sits once on each shared net, ahead of the fanout to both places. In the routed layout of runs/12, the parts of the split banks have at least 1.47 ns of setup slack from their read registers to the port registers and 2.08 ns into their SRAMs at the slow corner, and 0.12 ns of hold into their SRAMs at the fast corner, with the flow's extraction.
+
+The write data, mask and address nets are shared per bank. The SRAMs' BIST inputs, ``A_DLY``, the reset pins of registers without a reset and the outer tiles' exchange inputs are tied through 1,380 tie cells of at most eight loads each (712 sg13g2_tielo, 668 sg13g2_tiehi), which the floorplan script splits from synthesis's two and keeps from repair.
+
+Channels and corridors
+----------------------
+
+The widths come from a count of the nets that cross each channel and corridor in the candidate's own global route (``flow/top/corridors.tcl``), held at about 80% of the tracks that the router may use after its reserves. A count is the most nets in one row of router cells for a corridor, or in one column for a channel. Most of a bank's read logic stands in and beside its lowest pair's channel, so those channels are wider.
+
+.. list-table:: Channel widths in um, bottom pair first
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - column
+     - widths
+     - nets at the count, use of tracks
+   * - west
+     - 100, 110, 90, 90, 100, 70, 70
+     - 368, 416, 259, 265, 369, 173, 158; 49 to 82%
+   * - east
+     - 140, 120, 110, 90, 90, 90, 70
+     - 484, 434, 220, 261, 204, 249, 174; 43 to 78%
+   * - notch
+     - 90, 90, 70
+     - 240, 146, 134; 35 to 57%
+
+.. list-table:: Corridors and bands
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - corridor
+     - width
+     - nets at the count
+     - use of tracks
+   * - west strip
+     - 91.04 um
+     - 226 vertical
+     - 69%
+   * - gap between the columns
+     - 338.40 um
+     - 939 vertical
+     - 76%
+   * - spine
+     - 61.28 um
+     - 102 vertical
+     - 58%
+   * - inner corridor, spine to notch column
+     - 258.72 um
+     - 746 vertical
+     - 77%
+   * - east strip
+     - 34.88 um
+     - 101 vertical
+     - 87%
+   * - port band
+     - 167.94 um
+     - 352 horizontal
+     - 47%
+   * - band under the notch column
+     - 226.44 um
+     - 497 horizontal
+     - 49%
+   * - register band
+     - 45.36 um
+     - 56 horizontal
+     - 29%
+
+The channels planned at 60 um overflowed in the first layout, and release 1.0 routed with 90 um throughout. The gap carries the read data of both west columns past the lower banks and cannot be narrower. The spine above the notch carries only the configuration to tiles 2 and 3, and below the notch it joins the inner corridor, which carries banks 2 and 3 from the east column and the notch column down to the band.
+
+Banks 2 and 3 to their tiles
+----------------------------
+
+The bank ports of banks 2 and 3 (about 170 bits each) reach the north edges of tiles 2 and 3 through the band under the notch column and the inner corridor. The longest route from a bank port register to a tile pin takes 2.0 ns at the slow corner from the register's output, bank 1 to tile 1 (runs/12).
 
 Top pins
 --------
@@ -725,7 +817,7 @@ The tile's budgets also count from the mean clock arrival at the tile's own port
      - reason
    * - north inputs and outputs
      - 4.5 ns, hold from 0.0 ns
-     - a top register (about 0.45 ns clock to output) and the repeated route from the farthest bank (see `East bus field`_), with derate and clock difference. The tile keeps 3.0 ns.
+     - a top register (about 0.45 ns clock to output) and the repeated route from the farthest bank (see `Banks 2 and 3 to their tiles`_), with derate and clock difference. The tile keeps 3.0 ns.
    * - ``west_in``, ``east_in``
      - 1.65 ns, hold from -0.28 ns
      - the neighbour's register reaches its pin within 1.5 ns and the channel adds 0.05 ns. The minimum is the hold budget below.
@@ -760,7 +852,7 @@ The exchange register groups lie within 0.1 ns of each other, well inside the 0.
 SRAM read
 ---------
 
-The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Its read register stands beside its pins in the pair's channel, so the path from the SRAM to that register is short.
+The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Each output pin drives one sg13g2_buf_8 placed beside it, which carries the bit to the read register. The read register's clock comes through the read clock gate, about 1.7 ns after the macro's, which lends the path that time. In release 1.0 three sg13g2_buf_1 in a row carried the worst read bit 1.38 ns into 140 fF at a slew of 0.93 ns. With the drivers the worst read path has 1.65 ns of slack at the slow corner, 0.35 ns from the output pin to the register, and the worst read data slew is 0.38 ns (runs/12, flow extraction).
 
 Cells and throughput
 ====================
