@@ -26,7 +26,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=f
   TOP_SDC_FILE=$(TOP_FLOW_SDC) TOP_TILE_LEF=$(abspath $(TOP_TILE_LEF)) TOP_TILE_LIB=$(abspath $(TOP_TILE_LIB)) \
   TOP_TILE_FAST_LIB=$(abspath $(TOP_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(TOP_TILE_GDS)) \
   TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" PRE_RESIZE_TCL=tools/top_resize.tcl
-TOP_LATE_FILES = flow/top/cts_macros.tcl flow/top/cts_repair.tcl flow/top/tile_antennas.tcl flow/top/abstract.tcl
+TOP_LATE_FILES = flow/top/cts_macros.tcl flow/top/cts_repair.tcl flow/top/tile_antennas.tcl flow/top/route_antennas.tcl \
+  flow/top/abstract.tcl
 TOP_FLOW_FILES = flow/top/config.mk $(filter-out $(TOP_LATE_FILES),$(sort $(wildcard flow/top/*.tcl))) \
   flow/common/tracks.tcl flow/common/scan_swap.tcl flow/common/scan_chain.tcl flow/common/grid_check.tcl \
   flow/common/wire_rc.tcl tools/top.mk \
@@ -107,7 +108,7 @@ $(TOP)/4_cts.odb $(TOP)/4_cts.def &: $(TOP)/cts.sha1
 
 # global routing, with the tiles' diodes, its timing repair, antenna repair and fill
 $(TOP)/grt.sha1: $(TOP)/4_cts.odb FORCE
-	$(call stamp,$(TOP)/4_cts.def $(TOP)/4_cts.sdc $(TOP_STAGE_FILES) flow/top/fastroute.tcl flow/top/tile_antennas.tcl \
+	$(call stamp,$(TOP)/4_cts.def $(TOP)/4_cts.sdc $(TOP_STAGE_FILES) flow/top/fastroute.tcl flow/top/tile_antennas.tcl flow/top/route_antennas.tcl \
 	  flow/top/geometry.tcl flow/common/antenna_fill.tcl,$(TOOL_VERSIONS))
 
 $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.def &: $(TOP)/grt.sha1
@@ -115,6 +116,9 @@ $(TOP)/5_1_grt.odb $(TOP)/5_1_grt.def &: $(TOP)/grt.sha1
 	$(TOP_ORFS) do-5_1_grt
 	$(call top_save,5_1_grt,5_1_grt.sdc)
 	grep -h -A12 'Final congestion report' $(TOP_LOGS)/5_1_grt.log | tee $(TOP)/5_1_grt.congestion.txt
+	cp $(TOP_RESULTS)/route.guide $(TOP)/5_1_grt.guide
+	ODB_FILE=$(TOP)/5_1_grt.odb GUIDE_FILE=$(TOP)/5_1_grt.guide PLACE_SITE=CoreSite \
+	  $(LAYPNR_RUN) flow/top/corridors.tcl | grep '^corridor' | tee $(TOP)/5_1_grt.corridors.txt
 	grep -h '^antennas:' $(TOP_LOGS)/5_1_grt.log
 	$(call top_report_corners,5_1_grt,global_routing)
 
@@ -176,6 +180,17 @@ top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_route.odb
 top-lef: $(TOP)/ddn_top.lef
 top-final: $(TOP)/6_final.odb $(TOP)/ddn_top.gds $(TOP)/ddn_top.lef $(TOP)/top_routed.png
+
+# floorplan figures of the routed top at the slow and the fast corner, with the flow's extraction
+.PHONY: top-metrics
+top-metrics: $(TOP)/6_final.odb
+	for corner in slow fast; do \
+	  libs="$(TOP_LIBS)"; [ $$corner = fast ] && libs="$(TOP_FAST_LIBS)"; \
+	  ODB_FILE=$(TOP)/6_final.odb SDC_FILE=$(TOP_SDC) DDN_MODE=func LIB_FILES="$$libs" RC_CORNER=$$corner \
+	    PLATFORM_DIR=$(PLATFORM_DIR) PARASITICS=$(TOP)/6_final.spef \
+	    $(LAYPNR_RUN) scripts/floorplan_metrics.tcl > $(TOP)/metrics_$$corner.log 2>&1 || exit 1; \
+	  grep -E '^(cells|wire|setup|hold|bank|read (path|data)|split)' $(TOP)/metrics_$$corner.log | sed "s/^/$$corner: /"; \
+	done
 
 .PHONY: top-clock-check
 FLAT := $(TOP)/flat
