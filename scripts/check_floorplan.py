@@ -11,7 +11,10 @@ build/tile/ddn_tile.lef for the top. Each check prints PASS or FAIL, and the
 exit code is 1 when one fails. A check whose key (floorplan.LEVEL.CHECK, such
 as floorplan.tile.utilization) stands in the pending file (signoff/pending)
 prints OPEN instead, and a listed key under which nothing fails is a failure.
-The utilization of the tile must lie within 2 points of 58%.
+The utilization of the tile must lie within 2 points of 58%. At the top,
+each mirrored SRAM faces an upright one above it across a channel, and an
+upright SRAM without a partner stands only at the foot of its column, where
+its pins face the port band.
 
 The abstract level compares a block's LEF with its final DEF and GDS: SIZE
 against the die, the OVERLAP obstruction against the DEF's outline and the
@@ -21,8 +24,10 @@ the corner that its layer blockages hold on every layer.
 
 --self-test writes a small tile (LEF, a good DEF and a bad one) and a small
 L-shaped block (DEF, GDS, a good LEF and a rectangular one) into a temporary
-folder, and passes when the good ones pass and the bad ones fail on exactly
-the checks that were broken in them.
+folder, then a small L-shaped top with two SRAM columns (a good DEF, and a
+bad one in which an unpaired upright SRAM stands over another), and passes
+when the good ones pass and the bad ones fail on exactly the checks that
+were broken in them.
 """
 
 import argparse
@@ -441,9 +446,20 @@ def check_sram_pairs(report, design, macros):
             wrong.append(f"{name} has no R0 partner above")
             continue
         taken.add(min(above)[1])
-    wrong += [f"{name} has no MX partner below" for name in upright if name not in taken]
+    # an unpaired R0 is allowed only at the foot of its column, where its pins face the band below
+    single = []
+    for name, place in sorted(upright.items()):
+        if name in taken:
+            continue
+        below = [other_name for other_name, other in srams.items()
+                 if abs(other["at"][0] - place["at"][0]) < 1e-3 and other["at"][1] < place["at"][1]]
+        if below:
+            wrong.append(f"{name} has no MX partner below")
+        else:
+            single.append(name)
     report.item("sram_pairs", bool(srams) and not wrong,
-                f"{len(upright)} R0 over {len(mirrored)} MX" + ("; " + ", ".join(wrong[:6]) if wrong else ""))
+                f"{len(taken)} pairs, {len(single)} single at a column foot"
+                + ("; " + ", ".join(wrong[:6]) if wrong else ""))
 
 
 def check_tile_channels(report, macros, lef):
@@ -812,6 +828,42 @@ END DESIGN
 """
 
 
+TOP_LEF = f"""\
+VERSION 5.8 ;
+UNITS DATABASE MICRONS 1000 ; END UNITS
+LAYER TopMetal1 TYPE ROUTING ; END TopMetal1
+LAYER TopMetal2 TYPE ROUTING ; END TopMetal2
+MACRO ddn_tile CLASS BLOCK ; SIZE 40 BY 40 ; END ddn_tile
+MACRO {SRAM} CLASS BLOCK ; SIZE 40 BY 30 ; END {SRAM}
+"""
+
+TOP_DEF = f"""\
+VERSION 5.8 ;
+DESIGN ddn_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 300000 0 ) ( 300000 150000 ) ( 200000 150000 ) ( 200000 250000 ) ( 0 250000 ) ;
+COMPONENTS 9 ;
+- tile_0 ddn_tile + FIXED ( 20000 10000 ) N ;
+- tile_1 ddn_tile + FIXED ( 80000 10000 ) N ;
+- tile_2 ddn_tile + FIXED ( 140000 10000 ) N ;
+- tile_3 ddn_tile + FIXED ( 200000 10000 ) N ;
+- sram_west_0 {SRAM} + FIXED ( 20000 60000 ) N ;
+- sram_west_1 {SRAM} + FIXED ( 20000 100000 ) FS ;
+- sram_west_2 {SRAM} + FIXED ( 20000 170000 ) N ;
+- sram_notch_0 {SRAM} + FIXED ( 240000 60000 ) FS ;
+- sram_notch_1 {SRAM} + FIXED ( 240000 100000 ) N ;
+END COMPONENTS
+PINS 1 ;
+- clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -70 0 ) ( 70 300 ) + PLACED ( 0 200000 ) E ;
+END PINS
+SPECIALNETS 2 ;
+- VDD ( * VDD ) + USE POWER + ROUTED Metal5 2000 + SHAPE STRIPE ( 0 55000 ) ( 200000 55000 ) ;
+- VSS ( * VSS ) + USE GROUND + ROUTED Metal5 2000 + SHAPE STRIPE ( 0 140000 ) ( 200000 140000 ) ;
+END SPECIALNETS
+END DESIGN
+"""
+
+
 ABSTRACT_DEF = """\
 VERSION 5.8 ;
 DESIGN block ;
@@ -896,6 +948,26 @@ def self_test_abstract(folder):
     return ok
 
 
+def self_test_top(folder):
+    # the bad top: the lower SRAM under the notch turned upright, so the one above it stands unpaired
+    bad = TOP_DEF.replace("( 240000 60000 ) FS", "( 240000 60000 ) N")
+    paths = {}
+    for name, text in (("cells.lef", TEST_LEF), ("top.lef", TOP_LEF), ("top.def", TOP_DEF), ("bad_top.def", bad)):
+        paths[name] = os.path.join(folder, name)
+        with open(paths[name], "w") as handle:
+            handle.write(text)
+    lefs = [paths["cells.lef"], paths["top.lef"]]
+    print("-- good top")
+    good_failed = check("top", paths["top.def"], lefs, []).failed
+    print("-- bad top")
+    bad_failed = set(check("top", paths["bad_top.def"], lefs, []).failed)
+    expected = {"sram_pairs"}
+    ok = not good_failed and bad_failed == expected
+    print(f"top self-test {'passed' if ok else 'failed'}: good top failed {good_failed or 'nothing'}, "
+          f"bad top failed {sorted(bad_failed)}, expected {sorted(expected)}")
+    return ok
+
+
 def self_test():
     # the bad tile: rows twice as long, one exchange pin moved to the north edge, the clock on Metal5
     bad = (TEST_DEF
@@ -914,10 +986,11 @@ def self_test():
         print("-- bad tile")
         bad_failed = set(check("tile", paths["bad.def"], [paths["cells.lef"]], []).failed)
         abstract_ok = self_test_abstract(folder)
+        top_ok = self_test_top(folder)
     ok = not good_failed and bad_failed == expected
     print(f"self-test {'passed' if ok else 'failed'}: good tile failed {good_failed or 'nothing'}, "
           f"bad tile failed {sorted(bad_failed)}, expected {sorted(expected)}")
-    return 0 if ok and abstract_ok else 1
+    return 0 if ok and abstract_ok and top_ok else 1
 
 
 def main():
