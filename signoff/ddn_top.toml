@@ -109,3 +109,8 @@ reason = "four 5-bit counts sum to 124 at most, so the saturation to 255 that th
 module = "ddn_feeder"
 text = ["if (drain_rows != 3'(DRAIN_ROWS)) begin"]
 reason = "a void row starts only while fewer than DRAIN_ROWS void rows have been issued, and the count moves only at the end of a void row, so no void row ends with the count already at DRAIN_ROWS"
+
+# release 1.1: the smaller L, with six SRAMs under the notch, at most about 12% below the outline frozen at 1.0
+[[goal]]
+figure = "die_area_um2"
+max = 8300000
