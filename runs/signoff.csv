@@ -13,16 +13,16 @@ ddn_tile,synth_cells,12342
 ddn_tile,timed_endpoints,10378
 ddn_tile,wire_length_um,723936
 ddn_top,bench_frame_cycles,49152
-ddn_top,cell_area_um2,614133
-ddn_top,core_area_um2,9.34552e+06
-ddn_top,die_area_um2,9.47732e+06
+ddn_top,cell_area_um2,602775
+ddn_top,core_area_um2,8.03328e+06
+ddn_top,die_area_um2,8.1562e+06
 ddn_top,excepted_endpoints,1900
 ddn_top,exceptions,6
-ddn_top,hold_slack_ns,0.057704
+ddn_top,hold_slack_ns,0.055852
 ddn_top,max_delays_ns,47.5
 ddn_top,period_ns,7.5
-ddn_top,power_mw,178.424
-ddn_top,setup_slack_ns,0.47415
+ddn_top,power_mw,178.041
+ddn_top,setup_slack_ns,0.976907
 ddn_top,synth_cells,15539
 ddn_top,timed_endpoints,31711
-ddn_top,wire_length_um,5.95862e+06
+ddn_top,wire_length_um,5.5487e+06
