@@ -51,7 +51,7 @@ def main():
     parser.add_argument("--model", default="ddn_tile_{corner}.lib")
     parser.add_argument("--tile-spef", default="ddn_tile_{corner}.spef")
     parser.add_argument("--top-spef", default="ddn_top_{corner}.spef")
-    parser.add_argument("--sdc", default="ddn_top_func.sdc")
+    parser.add_argument("--sdc", default="ddn_top_func_{corner}.sdc")
     parser.add_argument("--scale", nargs="+", default=["slow=1.12", "typ=1", "fast=0.88"], metavar="CORNER=FACTOR")
     args = parser.parse_args()
 
@@ -127,9 +127,9 @@ def main():
     lines += ["Method", "------", ""]
     lines += [
         "Both views time the routed top in functional mode at one corner a session, with that corner's cell and "
-        f"SRAM libraries, the hand-off constraints {literal(args.sdc)} and propagated clocks. Those constraints "
-        "tie each port budget to a fixed register of the top, so that both views measure the top's ports from "
-        "the same clock arrival.", "",
+        f"SRAM libraries, that corner's hand-off constraints {literal(args.sdc)} and propagated clocks. Those "
+        "constraints tie each port budget to a fixed register of the top, so that both views measure the top's "
+        "ports from the same clock arrival.", "",
         "A boundary path is the worst path through a port of a tile instance, for setup (late) and for hold "
         "(early). Every signal port counts; the clock port does not. The model's slack is read at the model's pin, "
         "the flat slack at the hierarchical pin of the linked tile.", ""]

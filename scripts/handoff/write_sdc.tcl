@@ -1,17 +1,11 @@
-# Every corner is loaded, so that the register that the port budgets refer to is the one nearest
-# the mean clock arrival at all three corners, not at one.
-set corners {slow typ fast}
-define_corners {*}$corners
-foreach corner $corners {
-  foreach lib $::env(LIBS_$corner) {
-    read_liberty -corner $corner $lib
-  }
+# One corner a session, so that the register that the port budgets refer to is the one nearest that
+# corner's mean clock arrival.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
 }
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
-foreach corner $corners {
-  read_spef -corner $corner $::env(SPEF_$corner)
-}
+read_spef $::env(SPEF_FILE)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
