@@ -24,10 +24,10 @@ HANDOFF_TOP_LIBS_fast = $(HANDOFF_TOP_CELLS_fast) $(TILE)/ddn_tile_fast.lib
 
 HANDOFF_TILE_VIEWS := $(HANDOFF_TILE)/ddn_tile.lef $(HANDOFF_TILE)/ddn_tile.gds $(HANDOFF_TILE)/ddn_tile.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/ddn_tile_$(corner).lib $(HANDOFF_TILE)/ddn_tile_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TILE)/ddn_tile_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/ddn_tile_$(mode)_$(corner).sdc))
 HANDOFF_TOP_VIEWS := $(HANDOFF_TOP)/ddn_top.lef $(HANDOFF_TOP)/ddn_top.gds $(HANDOFF_TOP)/ddn_top.v \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ddn_top_$(corner).spef) \
-  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_TOP)/ddn_top_$(mode).sdc)
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ddn_top_$(mode)_$(corner).sdc))
 HANDOFF_VIEWS := $(HANDOFF_TILE_VIEWS) $(HANDOFF_TOP_VIEWS) $(HANDOFF_ACCURACY)/model_accuracy.rst
 
 .PHONY: handoff-views handoff-lef model-accuracy flat-timing handoff-sdc-check
@@ -82,13 +82,16 @@ $(HANDOFF_TOP)/ddn_top.lef: $(HANDOFF_FROM_TOP)/ddn_top.lef
 # every port budget stands as a number against a fixed reference register. OpenSTA stands in for
 # both steps: laypnr's write_sdc names one corner's library in set_driving_cell, and its timer
 # measured an output budget with -reference_pin from the reference register's early arrival, which
-# left the tile's worst setup slack 88 ps under sign-off's (0.215 against 0.303 ns).
-# $(1) level, $(2) TILE or TOP, $(3) netlist, $(4) constraints
+# left the tile's worst setup slack 88 ps under sign-off's (0.215 against 0.303 ns). Each corner gets
+# constraints of its own, written with that corner alone loaded, so that the reference register is
+# the one nearest that corner's mean clock arrival. One register for all three corners stood 6.8 ps
+# off the mean at the fast corner in release 1.1's top.
+# $(1) level, $(2) TILE or TOP, $(3) netlist, $(4) constraints; the stem is mode_corner
 define handoff_sdc
 	mkdir -p $(HANDOFF_WORK)
-	env DDN_MODE=$* NETLIST=$(3) DESIGN=$(1) SDC_FILE=$(4) SDC_OUT=$@.part \
-	  $(foreach corner,$(HANDOFF_CORNERS),LIBS_$(corner)="$(HANDOFF_$(2)_LIBS_$(corner))" \
-	    SPEF_$(corner)=$(HANDOFF_$(2))/$(1)_$(corner).spef) \
+	env DDN_MODE=$(word 1,$(subst _, ,$*)) NETLIST=$(3) DESIGN=$(1) SDC_FILE=$(4) SDC_OUT=$@.part \
+	  LIB_FILES="$(HANDOFF_$(2)_LIBS_$(word 2,$(subst _, ,$*)))" \
+	  SPEF_FILE=$(HANDOFF_$(2))/$(1)_$(word 2,$(subst _, ,$*)).spef \
 	  $(STA) $(OPEN_RUN) scripts/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$*.log 2>&1
 	if grep -n '^ *source\|at_mean_arrival' $@.part; then echo "$@ still sources sign-off's sdc.tcl"; exit 1; fi
 	mv $@.part $@
@@ -110,13 +113,13 @@ HANDOFF_ACCURACY_LIMIT := 0.100
 HANDOFF_FLAT := $(HANDOFF_WORK)/flat
 
 $(HANDOFF_FLAT)/paths_%.tsv: $(HANDOFF_TILE)/ddn_tile_%.lib $(HANDOFF_TILE)/ddn_tile_%.spef $(HANDOFF_TOP)/ddn_top_%.spef \
-    $(HANDOFF_TOP)/ddn_top_func.sdc $(HANDOFF_TILE)/ddn_tile.v $(HANDOFF_TOP)/ddn_top.v scripts/flat_timing.tcl
+    $(HANDOFF_TOP)/ddn_top_func_%.sdc $(HANDOFF_TILE)/ddn_tile.v $(HANDOFF_TOP)/ddn_top.v scripts/flat_timing.tcl
 	mkdir -p $(@D)
 	for view in model flat; do \
 	  env LIB_FILES="$(HANDOFF_TOP_CELLS_$*)" TILE_MODEL=$(HANDOFF_TILE)/ddn_tile_$*.lib \
 	    TOP_NETLIST=$(HANDOFF_TOP)/ddn_top.v TILE_NETLIST=$(HANDOFF_TILE)/ddn_tile.v \
 	    TOP_SPEF=$(HANDOFF_TOP)/ddn_top_$*.spef TILE_SPEF=$(HANDOFF_TILE)/ddn_tile_$*.spef \
-	    SDC_FILE=$(HANDOFF_TOP)/ddn_top_func.sdc CORNER=$* FLAT_VIEW=$$view FLAT_TABLE=$(@D)/boundary_$*.tsv \
+	    SDC_FILE=$(HANDOFF_TOP)/ddn_top_func_$*.sdc CORNER=$* FLAT_VIEW=$$view FLAT_TABLE=$(@D)/boundary_$*.tsv \
 	    FLAT_PATHS=$@.part FLAT_LIMIT=$(HANDOFF_ACCURACY_LIMIT) FLAT_SKIP= \
 	    $(LAYPNR_RUN) scripts/flat_timing.tcl > $(@D)/$${view}_$*.log 2>&1 || [ $$view = flat ]; \
 	  grep '^flat ' $(@D)/$${view}_$*.log | grep -v 'FAIL strip' || true; \
@@ -128,7 +131,7 @@ $(HANDOFF_ACCURACY)/model_accuracy.rst: $(foreach corner,$(HANDOFF_CORNERS),$(HA
     scripts/model_accuracy.py
 	mkdir -p $(@D)
 	$(HANDOFF_PYTHON) scripts/model_accuracy.py $(HANDOFF_FLAT) $@ --limit $(HANDOFF_ACCURACY_LIMIT) \
-	  --corners $(HANDOFF_CORNERS) --scale $(subst SCALE_,,$(HANDOFF_RC_SCALE)) typ=1
+	  --corners $(HANDOFF_CORNERS) --scale $(subst SCALE_,,$(RC_SCALE)) typ=1
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_FLAT)/paths_$(corner).tsv) $(@D)/
 
 # Read-back of the hand-off constraints in a fresh session a mode and corner, with the netlist,
@@ -142,7 +145,7 @@ HANDOFF_NAME_TOP := ddn_top
 # $(1) TILE or TOP, $(2) mode, $(3) corner
 define handoff_readback
 env LIB_FILES="$(HANDOFF_$(1)_LIBS_$(3))" NETLIST=$(HANDOFF_$(1))/$(HANDOFF_NAME_$(1)).v DESIGN=$(HANDOFF_NAME_$(1)) \
-  SPEF_FILE=$(HANDOFF_$(1))/$(HANDOFF_NAME_$(1))_$(3).spef SDC_FILE=$(HANDOFF_$(1))/$(HANDOFF_NAME_$(1))_$(2).sdc \
+  SPEF_FILE=$(HANDOFF_$(1))/$(HANDOFF_NAME_$(1))_$(3).spef SDC_FILE=$(HANDOFF_$(1))/$(HANDOFF_NAME_$(1))_$(2)_$(3).sdc \
   CHECK_FILE=$(HANDOFF_READBACK)/readback_$(HANDOFF_NAME_$(1))_$(2)_$(3).check \
   $(STA) $(OPEN_RUN) scripts/handoff/read_sdc.tcl > $(HANDOFF_READBACK)/readback_$(HANDOFF_NAME_$(1))_$(2)_$(3).log 2>&1 \
   || exit 1;
