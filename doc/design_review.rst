@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, and F1 to F7 those of a review of the signed-off design and its hand-off views. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, and G1 to G5 those of a review of release 1.0's layout, which led to release 1.1. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -140,3 +140,28 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - high
      - Each level's SDC for each mode is written by the timer after the mode's constraints have run, with every port delay a number against a named reference register. ``rst_n`` is launched at ``clk``'s edge, so that the timer's setup check finds no unclocked input.
      - ``make handoff-sdc-check``: a fresh read-back at every mode and corner, with the setup check clean and the worst slacks against sign-off's (runs/10)
+   * - G1
+     - Release 1.0's die was set by stacking the SRAMs in two columns of 18 in the west arm. The top's own cells filled 8.6% of its free core at synthesis, and the arm under the notch, 1,064.64 um wide and about 1,090 um tall above the tiles, held only the buses of banks 2 and 3. The L's bounding box was 9,477,319 um\ :sup:`2`.
+     - medium
+     - Six SRAMs of bank 3 stand in a column under the notch and fifteen in each west column, with channels and corridors sized from their net counts at global route. The die is 3104.64 x 2627.10 um, 8,156,200 um\ :sup:`2` (13.9% less), against a goal of 8,300,000.
+     - runs/12 (three candidates at global route), the outline goals of sign-off and ``top-floorplan-check`` (runs/13)
+   * - G2
+     - The top held 7,359 tie cells, nearly one for each tied pin, because repair gave each pin of a shared tie its own cell, while the specification said the BIST inputs are tied through shared tie cells.
+     - medium
+     - The floorplan script splits the tie cells to eight loads and keeps the cells and their nets from repair. A tie cell serves one macro or one module. The layout has 1,456 (738 sg13g2_tielo, 718 sg13g2_tiehi), which the specification states.
+     - cell counts of the routed top (``top-metrics``, runs/13) and sign-off's fanout check
+   * - G3
+     - The worst setup path of 1.0 was an SRAM read bit that three sg13g2_buf_1 carried 1.43 ns to its read register, the last into 140 fF at a slew of 0.89 ns. The output pin may carry only 64 fF, so repair put a small buffer at it, and the read register stood far from the macro, beside the bank's read logic. Holding the read registers at the pins spread that logic over five channels and overflowed the global route (runs/12).
+     - medium
+     - Each SRAM output pin drives one sg13g2_buf_8 held beside the pin, and the read register stands where the placer puts it. The specification says so. The worst read path has 1.69 ns of slack at the slow corner, 0.30 ns from the pin to the register, and the worst read data slew is 0.33 ns, with the flow's extraction.
+     - ``top-metrics`` (worst read path and read data slew), runs/12 and runs/13
+   * - G4
+     - The strict antenna deck found two gates of the buffer behind tile 3's ``east_in[38]`` at a ratio of 200.0. The diodes at the tile's pins went in before global routing, and the repair after it split that tie net, so that another buffer than the pins' drove the diodes.
+     - low
+     - The diodes at the tiles' pins go in after that repair, with their nets routed incrementally, and tie nets are kept from repair. A net between two tiles, which only crosses the 20 um channel, gets no diode, since no row in the channel could hold one.
+     - ``top-antenna-strict`` in ``make signoff`` (runs/13)
+   * - G5
+     - ``make signoff`` from a clean clone stopped after 255 s at ``model-test`` with no pytest, which only CI installed, and the README did not name it.
+     - low
+     - ``model-test`` installs the pinned pytest into the build folder when the interpreter has none, and the README lists every program and package that the build needs.
+     - a new user's trial with an empty HOME and a Python without pytest, and the clean-clone ``make signoff`` of runs/14

@@ -648,14 +648,14 @@ Each column of the west arm holds fifteen SRAMs. The single SRAM at its foot is 
 
 Bank 0 stands over tile 0 and bank 2 nearest tile 2. Bank 3's three SRAMs in the east column stand at its foot, nearest the band that leads under the notch column to tile 3. Bank 1's three SRAMs in the east column stand at its top, across the gap from the rest of bank 1.
 
-A split bank keeps the stages that the RTL gives it. A read register stands wherever the placer puts it, and each SRAM output pin drives one sg13g2_buf_8 placed beside the pin, since the output may carry only 64 fF. The far read registers reach the bank port register in one cycle, over at most the gap or the band under the notch column. The write command registers reach both parts' SRAMs in one cycle, and the hold padding of the SRAM inputs (up to 1.05 ns at the slow corner) sits once on each shared net, ahead of the fanout to both places. In the routed layout of runs/12, the parts of the split banks have at least 1.47 ns of setup slack from their read registers to the port registers and 2.08 ns into their SRAMs at the slow corner, and 0.12 ns of hold into their SRAMs at the fast corner, with the flow's extraction.
+A split bank keeps the stages that the RTL gives it. A read register stands wherever the placer puts it, and each SRAM output pin drives one sg13g2_buf_8 placed beside the pin, since the output may carry only 64 fF. The far read registers reach the bank port register in one cycle, over at most the gap or the band under the notch column. The write command registers reach both parts' SRAMs in one cycle, and the hold padding of the SRAM inputs (up to 1.05 ns at the slow corner) sits once on each shared net, ahead of the fanout to both places. In the routed layout of runs/13, the parts of the split banks have at least 1.42 ns of setup slack from their read registers to the port registers and 1.92 ns into their SRAMs at the slow corner, and 0.078 ns of hold into their SRAMs at the fast corner, with the flow's extraction.
 
-The write data, mask and address nets are shared per bank. The SRAMs' BIST inputs, ``A_DLY``, the reset pins of registers without a reset and the outer tiles' exchange inputs are tied through 1,380 tie cells of at most eight loads each (712 sg13g2_tielo, 668 sg13g2_tiehi), which the floorplan script splits from synthesis's two and keeps from repair.
+The write data, mask and address nets are shared per bank. The SRAMs' BIST inputs, ``A_DLY``, the reset pins of registers without a reset and the outer tiles' exchange inputs are tied through 1,456 tie cells of at most eight loads each (738 sg13g2_tielo, 718 sg13g2_tiehi), which the floorplan script splits from synthesis's two and keeps from repair. A tie cell serves one macro or one module, since a group of pins that spans two SRAMs can span the die.
 
 Channels and corridors
 ----------------------
 
-The widths come from a count of the nets that cross each channel and corridor in the candidate's own global route (``flow/top/corridors.tcl``), held at about 80% of the tracks that the router may use after its reserves. A count is the most nets in one row of router cells for a corridor, or in one column for a channel. Most of a bank's read logic stands in and beside its lowest pair's channel, so those channels are wider.
+The widths come from a count of the nets that cross each channel and corridor in the candidates' own global routes (``flow/top/corridors.tcl``, runs/12), aiming at about 80% of the tracks that the router may use after its reserves. A count is the most nets in one row of router cells for a corridor, or in one column for a channel. The tables give the counts of the signed-off layout's global route (runs/13). Most of a bank's read logic stands in and beside its lowest pair's channel, so those channels are wider.
 
 .. list-table:: Channel widths in um, bottom pair first
    :header-rows: 1
@@ -666,13 +666,13 @@ The widths come from a count of the nets that cross each channel and corridor in
      - nets at the count, use of tracks
    * - west
      - 100, 110, 90, 90, 100, 70, 70
-     - 368, 416, 259, 265, 369, 173, 158; 49 to 82%
+     - 355, 376, 216, 265, 343, 150, 146; 45 to 77%
    * - east
      - 140, 120, 110, 90, 90, 90, 70
-     - 484, 434, 220, 261, 204, 249, 174; 43 to 78%
+     - 480, 421, 258, 244, 189, 240, 198; 45 to 76%
    * - notch
      - 90, 90, 70
-     - 240, 146, 134; 35 to 57%
+     - 220, 150, 148; 36 to 53%
 
 .. list-table:: Corridors and bands
    :header-rows: 1
@@ -684,43 +684,43 @@ The widths come from a count of the nets that cross each channel and corridor in
      - use of tracks
    * - west strip
      - 91.04 um
-     - 226 vertical
-     - 69%
+     - 278 vertical
+     - 85%
    * - gap between the columns
      - 338.40 um
-     - 939 vertical
-     - 76%
+     - 844 vertical
+     - 68%
    * - spine
      - 61.28 um
-     - 102 vertical
-     - 58%
+     - 101 vertical
+     - 57%
    * - inner corridor, spine to notch column
      - 258.72 um
-     - 746 vertical
-     - 77%
+     - 696 vertical
+     - 72%
    * - east strip
      - 34.88 um
-     - 101 vertical
-     - 87%
+     - 81 vertical
+     - 70%
    * - port band
      - 167.94 um
      - 352 horizontal
      - 47%
    * - band under the notch column
      - 226.44 um
-     - 497 horizontal
+     - 499 horizontal
      - 49%
    * - register band
      - 45.36 um
-     - 56 horizontal
-     - 29%
+     - 51 horizontal
+     - 27%
 
 The channels planned at 60 um overflowed in the first layout, and release 1.0 routed with 90 um throughout. The gap carries the read data of both west columns past the lower banks and cannot be narrower. The spine above the notch carries only the configuration to tiles 2 and 3, and below the notch it joins the inner corridor, which carries banks 2 and 3 from the east column and the notch column down to the band.
 
 Banks 2 and 3 to their tiles
 ----------------------------
 
-The bank ports of banks 2 and 3 (about 170 bits each) reach the north edges of tiles 2 and 3 through the band under the notch column and the inner corridor. The longest route from a bank port register to a tile pin takes 2.0 ns at the slow corner from the register's output, bank 1 to tile 1 (runs/12).
+The bank ports of banks 2 and 3 (about 170 bits each) reach the north edges of tiles 2 and 3 through the band under the notch column and the inner corridor. The longest route from a bank port register to a tile pin takes 1.95 ns at the slow corner from the register's output, bank 1 to tile 1 (runs/13, flow extraction).
 
 Top pins
 --------
@@ -852,7 +852,7 @@ The exchange register groups lie within 0.1 ns of each other, well inside the 0.
 SRAM read
 ---------
 
-The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Each output pin drives one sg13g2_buf_8 placed beside it, which carries the bit to the read register. The read register's clock comes through the read clock gate, about 1.7 ns after the macro's, which lends the path that time. In release 1.0 three sg13g2_buf_1 in a row carried the worst read bit 1.38 ns into 140 fF at a slew of 0.93 ns. With the drivers the worst read path has 1.65 ns of slack at the slow corner, 0.35 ns from the output pin to the register, and the worst read data slew is 0.38 ns (runs/12, flow extraction).
+The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Each output pin drives one sg13g2_buf_8 placed beside it, which carries the bit to the read register. The read register's clock comes through the read clock gate, about 1.7 ns after the macro's, which lends the path that time. In release 1.0 three sg13g2_buf_1 in a row carried the worst read bit 1.38 ns into 140 fF at a slew of 0.93 ns. With the drivers the worst read path has 1.69 ns of slack at the slow corner, 0.30 ns from the output pin to the register, and the worst read data slew is 0.33 ns (runs/13, flow extraction).
 
 Cells and throughput
 ====================
@@ -878,12 +878,12 @@ tiles. Trial synthesis set the planned size, and the limits stay at twice the es
      - 15,000
      - 15,400, 5,000 flops
      - 30,000
-     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 37,869 placed
+     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 29,916 placed in release 1.1 (37,869 in 1.0)
    * - all levels, four tiles and the top
      - 79,000
      - 64,600
      -
-     - 62,619 at synthesis without buffers and ties; 100,097 placed
+     - 62,619 at synthesis without buffers and ties; 92,144 placed in release 1.1 (100,097 in 1.0)
    * - steps per frame
      - 49,152
      - 49,152

@@ -129,6 +129,56 @@ run stands beside this table.
      - 0
      - 283,580 / 614,130
      - `11-release-1.0.rst`_
+   * - 12 A
+     - ddn_top
+     - global route, 1.0's corridors
+     - -0.260
+     - n/a
+     - +0.060
+     - 22
+     - n/a
+     - 589,566
+     - `12-floorplan-candidates.rst`_
+   * - 12 B
+     - ddn_top
+     - global route, corridors from counts
+     - -0.084
+     - n/a
+     - +0.022
+     - 1
+     - n/a
+     - 602,648
+     - `12-floorplan-candidates.rst`_
+   * - 12 C
+     - ddn_top
+     - global route, kept; routed
+     - +0.074
+     - n/a
+     - +0.109
+     - 0
+     - 0
+     - 605,601
+     - `12-floorplan-candidates.rst`_
+   * - 13
+     - ddn_top
+     - whole sign-off, electrical failed
+     - +0.658
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 605,612
+     - `13-signoff-1.1.rst`_
+   * - 13
+     - both
+     - whole sign-off, PASS
+     - +0.303 / +0.977
+     - 0
+     - +0.092 / +0.056
+     - 0
+     - 0
+     - 283,580 / 602,775
+     - `13-signoff-1.1.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -141,3 +191,5 @@ run stands beside this table.
 .. _09-signoff-both-levels.rst: 09-signoff-both-levels.rst
 .. _10-closure-handoff.rst: 10-closure-handoff.rst
 .. _11-release-1.0.rst: 11-release-1.0.rst
+.. _12-floorplan-candidates.rst: 12-floorplan-candidates.rst
+.. _13-signoff-1.1.rst: 13-signoff-1.1.rst
