@@ -179,6 +179,16 @@ run stands beside this table.
      - 0
      - 283,580 / 602,775
      - `13-signoff-1.1.rst`_
+   * - 14
+     - both
+     - release runs, make signoff from a clean clone
+     - +0.303 / +0.977
+     - 0
+     - +0.092 / +0.056
+     - 0
+     - 0
+     - 283,580 / 602,775
+     - `14-release-1.1.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -193,3 +203,4 @@ run stands beside this table.
 .. _11-release-1.0.rst: 11-release-1.0.rst
 .. _12-floorplan-candidates.rst: 12-floorplan-candidates.rst
 .. _13-signoff-1.1.rst: 13-signoff-1.1.rst
+.. _14-release-1.1.rst: 14-release-1.1.rst
