@@ -37,6 +37,53 @@ The clone's final DEFs and netlists of both levels are byte-identical to those t
 passed in the working copy's runs. A first clone of commit dcf5f6f was stopped before its top sign-off, once
 the hand-off read-back had been seen to fail in the working copy (runs/13).
 
+Release 1.0 against 1.1
+-----------------------
+
+Both columns are the routed top at sign-off (runs/10 and runs/13) or, where marked, the figures of
+``make top-metrics`` on the same database with the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.0
+     - 1.1
+   * - die W x H, bounding box
+     - 3193.92 x 2967.30 um, 9,477,319 um2
+     - 3104.64 x 2627.10 um, 8,156,200 um2
+   * - the L alone
+     - 8,213,677 um2
+     - 7,068,706 um2
+   * - top cell area, without fill (sign-off)
+     - 614,133 um2
+     - 602,775 um2
+   * - top cells: logic, buffers, inverters, ties, diodes (metrics)
+     - 12,923, 10,592, 5,296, 7,359, 1,699
+     - 12,877, 9,288, 4,934, 1,456, 1,361
+   * - their area in um2 (metrics)
+     - 406,407, 104,829, 40,240, 53,409, 9,248
+     - 407,855, 138,110, 38,834, 10,567, 7,408
+   * - total wire length (sign-off)
+     - 5,958,620 um
+     - 5,548,700 um
+   * - worst setup slow / hold fast
+     - +0.474 / +0.058 ns
+     - +0.977 / +0.056 ns
+   * - longest bank port register to tile pin, slow (metrics)
+     - 2.51 ns
+     - 1.95 ns
+   * - worst SRAM read path slack, slow, and read data slew (metrics)
+     - +0.59 ns, 0.93 ns
+     - +1.69 ns, 0.33 ns
+   * - top clock insertion and skew, slow
+     - 2.80 to 3.41 ns, 0.61 ns
+     - 2.43 to 3.13 ns, 0.70 ns
+   * - power on the workload
+     - 178.4 mW
+     - 178.0 mW
+
 CI
 --
 
