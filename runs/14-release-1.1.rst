@@ -87,4 +87,5 @@ Both columns are the routed top at sign-off (runs/10 and runs/13) or, where mark
 CI
 --
 
-``.ci/run`` from a fresh clone of commit 41afe25 with an empty HOME: 15 passed, 0 failed in 666 s.
+``.ci/run`` from a fresh clone of commit 41afe25 with an empty HOME: 15 passed, 0 failed in 666 s. Again on commit
+d576395, after the pitch computation in the top geometry was shared: 15 passed, 0 failed in 668 s.
