@@ -35,6 +35,7 @@ FORCE:
 all: ci-flow
 ci-flow: tile-synth tile-place tile-eq
 
+include eco/min_range/source.mk
 -include $(sort $(wildcard tools/*.mk))
 include model/cases.mk
 
