@@ -7,10 +7,17 @@ PYTEST_VERSION := 9.2.0
 MODEL_PACKAGES := $(abspath $(BUILD))/model/packages
 MODEL_TEST_ENV := $(MODEL_ENV) PYTHONPATH=$(MODEL_PACKAGES)$${PYTHONPATH:+:$$PYTHONPATH}
 
-.PHONY: cases model-test
+.PHONY: cases eco-cases model-test
 
 cases:
 	$(MODEL_ENV) $(PYTHON) model/make_cases.py --out $(CASES_DIR)
+
+# The cases that release 1.2 adds, which eco/min_range/cases.patch carries. They go to a folder of their own,
+# because the patch adds them to a copy of tests/cases and fails where they already stand.
+ECO_CASES_DIR ?= $(ECO)/cases
+
+eco-cases:
+	$(MODEL_ENV) $(PYTHON) model/make_cases.py --eco --out $(ECO_CASES_DIR)
 
 # Where the interpreter has no pytest, it is installed into the build folder. A --user install is
 # refused inside a virtual environment and by an externally managed Python, and --target is not.

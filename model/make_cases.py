@@ -11,6 +11,7 @@ from ddn_model import FRAME_WIDTH, Beat, Config
 
 COLUMNS = np.arange(FRAME_WIDTH)
 ASYMMETRIC_TAPS = (3, 1, 4, 1, 5, 9, 2, 6, 5)
+CENTRE_TAPS = (0, 0, 0, 0, 1, 0, 0, 0, 0)
 
 
 # scene
@@ -414,6 +415,141 @@ def defaults(rng):
     return [config], raster(*scene_frame(rng, 192, 1))
 
 
+# minimum-range gate (release 1.2)
+
+def exact_pixels(rng, depths):
+    # candidates whose count-weighted mean is depth / 4, for a centre-only kernel at threshold 1
+    depths = np.asarray(depths, dtype=np.int64)
+    whole, fraction = depths >> 2, depths & 3
+    bins = np.stack([whole, whole + 1, rng.integers(0, 2048, depths.shape), rng.integers(0, 2048, depths.shape)], axis=-1)
+    counts = np.zeros(depths.shape + (4,), dtype=np.int64)
+    counts[..., 0] = np.choose(fraction, [4, 3, 2, 1])
+    counts[..., 1] = np.choose(fraction, [0, 1, 2, 3])
+    bins[..., 1] = np.where(counts[..., 1] > 0, bins[..., 1], rng.integers(0, 2048, depths.shape))
+    return bins, counts
+
+
+def empty_pixels(rng, level_zero):
+    # no count at all, so W = 0 and the output is invalid at four times candidate 0's bin
+    shape = np.shape(level_zero)
+    bins = rng.integers(0, 2048, shape + (4,))
+    bins[..., 0] = level_zero
+    return bins, np.zeros(shape + (4,), dtype=np.int64)
+
+
+def gate_frame(rng, config, depths, empty):
+    # depths holds each position's output depth, valid but where empty is set
+    rows = config.rows
+    depths = np.asarray(depths, dtype=np.int64).reshape(rows, FRAME_WIDTH)
+    empty = np.asarray(empty, dtype=bool).reshape(rows, FRAME_WIDTH)
+    bins, counts = exact_pixels(rng, depths)
+    empty_bins, empty_counts = empty_pixels(rng, depths >> 2)
+    bins = np.where(empty[..., None], empty_bins, bins)
+    counts = np.where(empty[..., None], empty_counts, counts)
+    history = rng.integers(0, 1 << 16, (rows, FRAME_WIDTH))
+    beats = raster(*pack(bins, counts, history & 0x1FFF, (history >> 13) & 1, history >> 14))
+
+    # the frame must give exactly those outputs before the gate
+    expected = np.where(empty, (depths >> 2) << 2, model.VALID | depths).ravel()
+    for candidates in (3, 4):
+        output = model.run(beats, [config._replace(min_range=0)], candidates).output
+        if [beat.data for beat in output] != expected.tolist():
+            raise RuntimeError(f"gate frame at MIN_RANGE {config.min_range} misses its depths")
+    return beats
+
+
+def boundary_depths(rng, min_range, size):
+    # each boundary pair, its neighbours, both ends of the depth range, then random depths
+    edge = 4 * min_range
+    listed = [edge - 1, edge, edge - 2, edge + 1, edge - 4, edge + 3, 0, 1, 2, 3, 4, 5, 8187, 8188]
+    listed = [depth for depth in listed if 0 <= depth <= 8188]
+    pattern = np.resize(np.array(listed), size // 2)
+    spread = rng.integers(0, 8189, size - pattern.size)
+    near = np.clip(edge + rng.integers(-16, 16, spread.size), 0, 8188)
+    spread = np.where(rng.random(spread.size) < 0.5, near, spread)
+    return np.concatenate([pattern, spread])
+
+
+def band_depths(rng, low, high, size):
+    # mostly between the two gates, so every position shows which one it ran on
+    depths = rng.integers(4 * low, 4 * high, size)
+    other = rng.integers(0, 8189, size)
+    mixed = rng.random(size) < 0.2
+    mixed[:16] = False
+    mixed[-16:] = False
+    return np.where(mixed, other, depths)
+
+
+GATE_BOUNDARIES = (1, 0x555, 0x7FF, 0x2AA, 0)
+GATE_BANDS = (400, 600)
+
+
+def gate(rng):
+    configs = []
+    beats = []
+
+    # Boundary frames of two rows. The frame at MIN_RANGE 0 takes the depths of MIN_RANGE 1, and empty
+    # positions at or above the gate must stay invalid.
+    for min_range in GATE_BOUNDARIES:
+        size = 2 * FRAME_WIDTH
+        shown = min_range or GATE_BOUNDARIES[0]
+        depths = boundary_depths(rng, shown, size)
+        empty = np.zeros(size, dtype=bool)
+        empty[size // 2 - 24:size // 2] = True
+        depths[size // 2 - 24:size // 2 - 12] = np.minimum(8188, 4 * shown + 4 * rng.integers(0, 8, 12))
+        configs.append(Config(2, 1, 0x0000, CENTRE_TAPS, min_range))
+        beats += gate_frame(rng, configs[-1], depths, empty)
+
+    # two frames of five rows whose depths lie between the two gates
+    low, high = GATE_BANDS
+    for min_range in GATE_BANDS:
+        size = 5 * FRAME_WIDTH
+        depths = band_depths(rng, low, high, size)
+        empty = rng.random(size) < 0.05
+        empty[:16] = False
+        empty[-16:] = False
+        configs.append(Config(5, 1, 0x0000, CENTRE_TAPS, min_range))
+        beats += gate_frame(rng, configs[-1], depths, empty)
+    return configs, beats
+
+
+GATE_VOID_RANGE = 0x2D5
+
+
+def gate_void(rng):
+    config = Config(3, 10, 0x0020, model.DEFAULT_TAPS, GATE_VOID_RANGE)
+    frames = [raster(*scene_frame(rng, 3, frame + 1, 30 * frame)) for frame in range(3)]
+
+    # early tlast at column 100 of row 1, the source then sends row 2
+    source = frames[0]
+    short_row = source[256:357]
+    short_row[-1] = short_row[-1]._replace(last=True)
+    beats = source[:256] + short_row + source[512:]
+
+    # tuser at column 50 of row 2, which is held and starts the next frame
+    beats += frames[1][:2 * 256 + 50]
+    beats += frames[2]
+    return [config] * 3, beats
+
+
+WORKLOAD_GATE_RANGE = 0x2A5
+
+
+def workload_gate(rng):
+    # the workload's own input, so it shares workload.in
+    configs, beats = workload(rng)
+    return [config._replace(min_range=WORKLOAD_GATE_RANGE) for config in configs], beats
+
+
+TINY_GATE_RANGES = (0x62A, 0x555, 0x2AA, 0x51A, 0x381)
+
+
+def tiny_gate(rng):
+    # tiny's input with a MIN_RANGE per frame, so that successive sets differ in most MIN_RANGE bits
+    configs, beats = tiny(rng)
+    return [config._replace(min_range=value) for config, value in zip(configs, TINY_GATE_RANGES)], beats
+
+
 # name, generator, seed
 CASE_LIST = [
     ("workload", workload, 1),
@@ -431,22 +567,35 @@ CASE_LIST = [
     ("defaults", defaults, 13),
 ]
 
+# release 1.2 adds these with the minimum-range patch; workload_gate and tiny_gate take the seed and input of
+# workload and tiny
+ECO_CASE_LIST = [
+    ("gate", gate, 14),
+    ("gate_void", gate_void, 15),
+    ("workload_gate", workload_gate, 1),
+    ("tiny_gate", tiny_gate, 10),
+]
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Ophicleide-DDN test cases.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=str(model.CASES), help="case directory")
     parser.add_argument("--candidates", type=int, default=None, help="candidates per pixel (default from ddn_pkg)")
+    parser.add_argument("--eco", action="store_true", help="write the release 1.2 cases instead of those of 1.1")
     arguments = parser.parse_args(argv)
 
     default_candidates = arguments.candidates or model.package_candidates()
-    known = [entry[0] for entry in CASE_LIST]
+    known = [entry[0] for entry in CASE_LIST + ECO_CASE_LIST]
     unknown = [name for name in arguments.names if name not in known]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}, known: {' '.join(known)}")
 
-    for name, generate, seed in CASE_LIST:
+    # named cases come from either list; without names, one whole list
+    for name, generate, seed in CASE_LIST + ECO_CASE_LIST:
         if arguments.names and name not in arguments.names:
+            continue
+        if not arguments.names and ((name, generate, seed) in ECO_CASE_LIST) != arguments.eco:
             continue
         candidates = model.CASE_CANDIDATES.get(name, default_candidates)
         rng = np.random.default_rng(seed)

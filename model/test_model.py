@@ -1,11 +1,17 @@
+import filecmp
+import shutil
+import subprocess
+
 import numpy as np
 import pytest
 
 import ddn_model as model
+import make_cases
 from ddn_model import FRAME_WIDTH, Beat, Config, run
 
 WEST_TAPS = (9, 0, 0, 9, 0, 0, 9, 0, 0)
 EAST_TAPS = (0, 0, 9, 0, 0, 9, 0, 0, 9)
+CENTRE_TAPS = (0, 0, 0, 0, 1, 0, 0, 0, 0)
 TOP_TAPS = (9, 9, 9, 0, 0, 0, 0, 0, 0)
 BOTTOM_TAPS = (0, 0, 0, 0, 0, 0, 9, 9, 9)
 VALID = 0x2000
@@ -247,6 +253,89 @@ def test_frame_rows_zero_means_256():
     assert (len(result.output), result.errors) == (256 * FRAME_WIDTH, 0)
 
 
+# minimum-range gate
+
+def exact(depth):
+    # candidates whose count-weighted mean is depth / 4, for the centre tap alone at threshold 1
+    whole, fraction = divmod(depth, 4)
+    counts = [(4, 0), (3, 1), (2, 2), (1, 3)][fraction]
+    return word((counts[0], whole), (counts[1], whole + 1 if counts[1] else 0))
+
+
+@pytest.mark.parametrize("min_range", [1, 0x555, 2047])
+def test_gate_boundary(min_range):
+    # 8188 (2047.00) is the deepest result, so the third pixel stays there at 2047
+    edge = 4 * min_range
+    above = min(edge + 1, 8188)
+    pixels = {(0, 10): exact(edge - 1), (0, 11): exact(edge), (0, 12): exact(above)}
+    passed = denoise(1, pixels, threshold=1, taps=CENTRE_TAPS)
+    gated = denoise(1, pixels, threshold=1, taps=CENTRE_TAPS, min_range=min_range)
+    assert passed[0, 10:13].tolist() == [VALID | (edge - 1), VALID | edge, VALID | above]
+
+    # one quarter bin below the gate loses its valid bit and keeps its depth
+    assert gated[0, 10] == edge - 1
+    assert gated[0, 11] == VALID | edge
+    assert gated[0, 12] == VALID | above
+
+
+def test_gate_at_both_ends_of_the_depth_range():
+    pixels = {(0, 20): exact(0), (0, 21): exact(8188), (0, 22): exact(8187)}
+    assert denoise(1, pixels, threshold=1, taps=CENTRE_TAPS)[0, 20:23].tolist() == [VALID, VALID | 8188, VALID | 8187]
+    assert denoise(1, pixels, threshold=1, taps=CENTRE_TAPS, min_range=1)[0, 20:23].tolist() == \
+        [0, VALID | 8188, VALID | 8187]
+    assert denoise(1, pixels, threshold=1, taps=CENTRE_TAPS, min_range=2047)[0, 20:23].tolist() == [0, VALID | 8188, 8187]
+
+
+def test_range_gate_on_whole_words():
+    # the function tops out at 8188, so the rest of the 13-bit field is checked on the words alone
+    output = np.array([0x0000, 0x2000, 0x2003, 0x2004, 0x3FFB, 0x3FFC, 0x3FFF, 0x1FFF, 0x0003], dtype=np.uint16)
+    assert model.range_gate(output, 0).tolist() == output.tolist()
+    assert model.range_gate(output, 1).tolist() == [0x0000, 0x0000, 0x0003, 0x2004, 0x3FFB, 0x3FFC, 0x3FFF, 0x1FFF,
+                                                    0x0003]
+    assert model.range_gate(output, 2047).tolist() == [0x0000, 0x0000, 0x0003, 0x0004, 0x1FFB, 0x3FFC, 0x3FFF, 0x1FFF,
+                                                       0x0003]
+
+
+def test_gate_keeps_void_and_invalid_positions_invalid():
+    # a frame closed by an early tlast, so most positions are void, next to pixels far above the gate
+    source = frame_beats(2, {}, fill=word((10, 1500)))
+    beats = source[:100] + [source[100]._replace(last=True)] + source[101:256] + frame_beats(2, {}, fill=word((5, 300)))
+    open_result = run(beats, [Config(2), Config(2)], 4)
+    gated_result = run(beats, [Config(2, min_range=1000), Config(2, min_range=1000)], 4)
+    assert gated_result.errors == open_result.errors == 1
+
+    passed = words(open_result)
+    gated = words(gated_result)
+    assert ((passed ^ gated) & ~VALID == 0).all()
+    assert (gated[100:512] >> 13 == 0).all()
+    assert ((passed[100:512] & 0x1FFF) >= 4000).sum() > 0
+    assert (gated[:100] == passed[:100]).all()
+    assert (gated[512:] == passed[512:] & ~VALID).all()
+
+
+def test_gate_follows_each_frame_configuration():
+    frame = frame_beats(1, {}, fill=exact(2000))
+    configs = [Config(1, 1, taps=CENTRE_TAPS, min_range=minimum) for minimum in (0, 500, 501, 0)]
+    output = words(run(frame * 4, configs, 4)).reshape(4, FRAME_WIDTH)
+    assert (output[0] == VALID | 2000).all()
+    assert (output[1] == VALID | 2000).all()
+    assert (output[2] == 2000).all()
+    assert (output[3] == VALID | 2000).all()
+
+
+def test_configuration_words():
+    words_12 = [0xC0, 8, 0, 1, 2, 1, 2, 4, 2, 1, 2, 1]
+    assert Config.from_words(words_12) == Config()
+    assert Config.from_words(words_12 + [0x2A5]).min_range == 0x2A5
+    for wrong in (words_12[:11], words_12 + [1, 2]):
+        with pytest.raises(ValueError):
+            Config.from_words(wrong)
+    with pytest.raises(ValueError):
+        Config(min_range=2048).check()
+    assert model.format_config(Config(min_range=5)) == "c0 008 0000 01 02 01 02 04 02 01 02 01"
+    assert model.format_config(Config(min_range=5), True) == "c0 008 0000 01 02 01 02 04 02 01 02 01 005"
+
+
 # independent per-pixel reading of the function, on random frames
 
 def scalar_frame(pixels, config, candidates):
@@ -292,14 +381,17 @@ def scalar_frame(pixels, config, candidates):
                     quotient = 8 * sum(c * d for c, d in survivors) // count
                     following[row].append(((quotient // 4 + 1) // 2, min(255, count), (quotient + 1) // 2, total))
         level = [[entry[:2] for entry in line] for line in following]
-    return [[(VALID if entry[3] else 0) | entry[2] for entry in line] for line in following]
+    return [[(VALID if entry[3] and entry[2] >= 4 * config.min_range else 0) | entry[2] for entry in line]
+            for line in following]
 
 
 @pytest.mark.parametrize("seed", [1, 2])
 @pytest.mark.parametrize("candidates", [3, 4])
-def test_matches_a_per_pixel_reading(seed, candidates):
+@pytest.mark.parametrize("min_range", [0, 231])
+def test_matches_a_per_pixel_reading(seed, candidates, min_range):
     rng = np.random.default_rng(seed)
-    config = Config(3, int(rng.integers(0, 20)), int(rng.integers(0, 300)), tuple(int(t) for t in rng.integers(0, 256, 9)))
+    config = Config(3, int(rng.integers(0, 20)), int(rng.integers(0, 300)), tuple(int(t) for t in rng.integers(0, 256, 9)),
+                    min_range)
     pixels = []
     for row in range(3):
         pixels.append([])
@@ -313,6 +405,11 @@ def test_matches_a_per_pixel_reading(seed, candidates):
              for p in range(3 * FRAME_WIDTH)]
     output = words(run(beats, [config], candidates)).reshape(3, FRAME_WIDTH)
     assert output.tolist() == expected
+
+    # at 231 whole bins the gate clears a share of the valid results, not all of them
+    valid = (output >> 13) & 1
+    if min_range:
+        assert 0.1 < valid.mean() < 0.9
 
 
 # generated cases
@@ -333,3 +430,90 @@ def test_temporal_case_expectations():
     data = np.array([beat.data for beat in expected]).reshape(3, -1)
     assert (data[0] == VALID | 4000).all()
     assert (data[1] == VALID | 8183).all()
+
+
+def test_default_cases_are_those_of_release_1_1(tmp_path):
+    # every case file of release 1.1, rewritten by the generator with MIN_RANGE at its default
+    assert make_cases.main(["--out", str(tmp_path)]) == 0
+    names = sorted(path.name for path in model.CASES.iterdir() if path.name != "README.rst")
+    assert sorted(path.name for path in tmp_path.iterdir()) == names
+    match, mismatch, errors = filecmp.cmpfiles(model.CASES, tmp_path, names, shallow=False)
+    assert (mismatch, errors) == ([], [])
+
+
+# release 1.2 cases, as the minimum-range patch adds them to a copy of this folder
+
+ECO_PATCH = model.REPOSITORY / "eco" / "min_range" / "cases.patch"
+
+
+@pytest.fixture(scope="module")
+def eco_cases(tmp_path_factory):
+    root = tmp_path_factory.mktemp("eco")
+    shutil.copytree(model.CASES, root / "tests" / "cases")
+    with open(ECO_PATCH) as patch:
+        subprocess.run(["patch", "-s", "-p1", "-d", str(root), "--no-backup-if-mismatch", "-r", "-"], stdin=patch,
+                       check=True)
+    return root / "tests" / "cases"
+
+
+def test_eco_cases_are_the_generator_s(eco_cases, tmp_path):
+    assert make_cases.main(["--eco", "--out", str(tmp_path)]) == 0
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert len(written) == 4 * len(make_cases.ECO_CASE_LIST) - len(model.CASE_INPUT)
+    match, mismatch, errors = filecmp.cmpfiles(eco_cases, tmp_path, written, shallow=False)
+    assert (mismatch, errors) == ([], [])
+
+    # the patch adds files and changes the folder's README, never a case of release 1.1
+    for path in model.CASES.iterdir():
+        if path.name != "README.rst":
+            assert filecmp.cmp(path, eco_cases / path.name, shallow=False)
+    added = {path.name for path in eco_cases.iterdir()} - {path.name for path in model.CASES.iterdir()}
+    assert added == set(written)
+
+
+@pytest.mark.parametrize("name", ["gate", "gate_void"])
+def test_eco_case_files_match_the_model(eco_cases, name):
+    assert model.main([name, "--cases", str(eco_cases)]) == 0
+    configs = model.read_case(name, eco_cases)[0]
+    assert all(config.min_range for config in configs[:4])
+
+
+@pytest.mark.parametrize("name, ranges", [("workload_gate", [make_cases.WORKLOAD_GATE_RANGE] * 3),
+                                           ("tiny_gate", make_cases.TINY_GATE_RANGES)])
+def test_shared_input_cases_are_their_base_gated(eco_cases, name, ranges):
+    configs, beats, expected, summary = model.read_case(name, eco_cases)
+    base = model.CASE_INPUT[name]
+    base_configs, base_beats, base_expected, base_summary = model.read_case(base, model.CASES)
+    assert beats == base_beats
+    assert summary == base_summary
+    assert configs == [config._replace(min_range=value) for config, value in zip(base_configs, ranges)]
+
+    # the same depths, with the valid bit cleared below each frame's MIN_RANGE and nowhere else
+    base_data = np.array([beat.data for beat in base_expected], dtype=np.uint16)
+    gated = []
+    start = 0
+    for config in configs:
+        size = config.rows * FRAME_WIDTH
+        gated += model.range_gate(base_data[start:start + size], config.min_range).tolist()
+        start += size
+    assert [beat.data for beat in expected] == gated
+    assert [(beat.user, beat.last) for beat in expected] == [(beat.user, beat.last) for beat in base_expected]
+    cleared = sum(1 for new, old in zip(expected, base_expected) if new.data != old.data)
+    assert 0.2 * len(expected) < cleared < 0.5 * len(expected)
+
+
+def test_gate_case_boundaries(eco_cases):
+    configs, beats, expected, summary = model.read_case("gate", eco_cases)
+    data = np.array([beat.data for beat in expected])
+    start = 0
+    for config in configs:
+        frame = data[start:start + config.rows * FRAME_WIDTH]
+        start += config.rows * FRAME_WIDTH
+        depth = frame & 0x1FFF
+        valid = (frame >> 13) & 1
+        edge = 4 * config.min_range
+        if config.rows == 2 and config.min_range:
+            # both sides of the boundary are present, and the gate decides them
+            assert ((depth == edge - 1) & (valid == 0)).sum() > 0
+            assert ((depth == edge) & (valid == 1)).sum() > 0
+        assert not (valid & (depth < edge)).any()
