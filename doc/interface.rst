@@ -214,7 +214,7 @@ The slave takes a transfer in its address phase when ``hsel``, ``hready`` and ``
    * - 2 (word) and above
      - all four lanes
 
-Offsets 0x2C to 0xFFC are unmapped. They read 0 and ignore writes. Bits that no field occupies read 0 and ignore writes, and writes to read-only fields are ignored.
+Offsets 0x30 to 0xFFC are unmapped (0x2C too in releases 1.0 and 1.1). They read 0 and ignore writes. Bits that no field occupies read 0 and ignore writes, and writes to read-only fields are ignored.
 
 Registers
 ---------
@@ -285,6 +285,11 @@ All registers are reset by ``hresetn``, and the reset values are those read in t
      - [15:0] discarded input pixels since ``rst_n``, saturating at 65535
      - 0x00000000
      - RO
+   * - 0x2C
+     - ``MIN_RANGE``
+     - [10:0] minimum range in whole bins (release 1.2)
+     - 0x00000000
+     - RW
 
 ``TAP0`` to ``TAP8`` are the tap weights of the 3 x 3 window in row-major order, ``TAP4`` being the centre. Their defaults form the kernel 1 2 1, 2 4 2, 1 2 1.
 
@@ -306,7 +311,7 @@ A returned value reaches the registers at most 16 ``hclk`` cycles after it chang
 Configuration as software sees it
 ---------------------------------
 
-Software writes the registers of the set, which are ``FRAME_ROWS``, ``THRESHOLD``, ``TEMPORAL_WEIGHT`` and the three tap registers, and then writes 1 to ``COMMIT`` bit 0. Register writes alone change nothing in the datapath, and ``CTRL`` is not part of the set.
+Software writes the registers of the set, which are ``FRAME_ROWS``, ``THRESHOLD``, ``TEMPORAL_WEIGHT``, the three tap registers and, from release 1.2, ``MIN_RANGE``, and then writes 1 to ``COMMIT`` bit 0. Register writes alone change nothing in the datapath, and ``CTRL`` is not part of the set.
 
 When no transfer is open, the set holds the registers as they stood after every write that completed before the ``COMMIT`` write. A ``COMMIT`` while ``BUSY`` = 1 is remembered, and any number of them give one further transfer. That transfer takes the registers as they stand when the open one ends, so a write while ``BUSY`` = 1 joins the remembered set if it completes before that moment and the next set otherwise. Software that needs exact sets waits for ``BUSY`` = 0 before it writes the next set.
 
@@ -372,7 +377,7 @@ Output stream
 
 A result is transferred when ``m_axis_tvalid`` and ``m_axis_tready`` are both high at a ``clk`` edge. Once ``m_axis_tvalid`` is high, it stays high and ``m_axis_tdata``, ``m_axis_tlast`` and ``m_axis_tuser`` stay stable until the transfer, except through ``rst_n``.
 
-``m_axis_tdata`` is {2'b00, valid, depth[12:0]}, the depth in 11.2 fixed point. Every position of every frame appears exactly once, in raster order, so a frame is exactly ``FRAME_ROWS`` x 256 transfers, with the ``FRAME_ROWS`` of the set that the frame ran on. ``m_axis_tuser`` is set on position (0, 0) and ``m_axis_tlast`` on column 255 of every row, void positions included. Void rows that the block uses to drain its pipeline produce no output.
+``m_axis_tdata`` is {2'b00, valid, depth[12:0]}, the depth in 11.2 fixed point. From release 1.2 a result whose depth[12:0] is below ``MIN_RANGE`` x 4 leaves with its valid bit clear and its depth unchanged, with the ``MIN_RANGE`` of the set that its frame ran on, also when it waits in the output buffer while a new set is applied. ``MIN_RANGE`` = 0 gates nothing. Every position of every frame appears exactly once, in raster order, so a frame is exactly ``FRAME_ROWS`` x 256 transfers, with the ``FRAME_ROWS`` of the set that the frame ran on. ``m_axis_tuser`` is set on position (0, 0) and ``m_axis_tlast`` on column 255 of every row, void positions included. Void rows that the block uses to drain its pipeline produce no output.
 
 The result of a pixel leaves about 3.8 rows of input after the pixel entered, so the last rows of a frame come out while the next frame enters, or while the block drains with void rows when no frame follows.
 

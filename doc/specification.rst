@@ -153,6 +153,10 @@ Output word and void pixels
 
 The output word is {2'b00, valid, depth[12:0]}. Its valid bit is set when W of iteration 3 is not 0 and the pixel is not void.
 
+From release 1.2 a minimum range gates the valid bit. Returns from the sensor's own cover glass and housing fall in the first few bins, and software marks them invalid with ``MIN_RANGE``, a range in whole bins. A result whose depth[12:0] < {``MIN_RANGE``, 2'b00} leaves with its valid bit clear and its depth field unchanged. The iterations are not changed, since the gate acts at the output only. A gated pixel returns at the next exposure with its valid bit clear, so its temporal tap has weight 0, as for any invalid previous depth. ``MIN_RANGE`` = 0 gates nothing, so with the default the block behaves as release 1.1, cycle for cycle.
+
+The collector clears the bit as it writes the result into its output FIFO, with the shadow ``MIN_RANGE``. A result already in the FIFO keeps the gate of its own frame when the shadows load during a drain with ``m_axis_tready`` low, and ``m_axis_tdata`` stays stable while the beat waits. The shadows load only after four void rows, by which time every result of the old frame has been written into the FIFO, since a result leaves about 3.8 rows after its pixel and the void rows advance only while the FIFO has room.
+
 A void pixel stands in for a frame position that the input did not deliver (see `Frame protocol`_). It has four candidates of count 0 and bin 0, T = {0, 0} and its void flag set. It passes the iterations like any pixel, so its depth field follows the rules above, and only its valid bit is forced to 0. Because its counts are 0 at every level, a void pixel has weight 0 as a neighbour. The void flag is stored with the temporal tap and is carried to the output with the iteration-3 centre.
 
 Frame edges
@@ -433,7 +437,7 @@ Each error and each discard counts once in the compute-domain counters ``ERRORS`
 Configuration
 =============
 
-The configuration set is ``FRAME_ROWS``, ``THRESHOLD``, ``TEMPORAL_WEIGHT`` and ``TAP[0]`` to ``TAP[8]``, 107 bits. It crosses from ``hclk`` to ``clk`` only as a whole set, on a write of 1 to ``COMMIT`` bit 0. Register writes alone change nothing on the compute side.
+The configuration set is ``FRAME_ROWS``, ``THRESHOLD``, ``TEMPORAL_WEIGHT`` and ``TAP[0]`` to ``TAP[8]``, 107 bits, and from release 1.2 also ``MIN_RANGE``, 118 bits. The shadow ``MIN_RANGE`` feeds only the collector. It crosses from ``hclk`` to ``clk`` only as a whole set, on a write of 1 to ``COMMIT`` bit 0. Register writes alone change nothing on the compute side.
 
 Transfer
 --------
