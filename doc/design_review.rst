@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, and G1 to G5 those of a review of release 1.0's layout, which led to release 1.1. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, and H2 one of the review of release 1.1. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -165,3 +165,58 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - ``model-test`` installs the pinned pytest into the build folder when the interpreter has none, and the README lists every program and package that the build needs.
      - a new user's trial with an empty HOME and a Python without pytest, and the clean-clone ``make signoff`` of runs/14
+   * - T1
+     - 8.0 mm\ :sup:`2` with the width of 1.0 needs a height of at most 2,505 um, so SRAM pair channels under about 78 um, and 1.0's channels overflowed at 60 and 78 um and routed at 90.
+     - high
+     - The goal is 8,300,000 um\ :sup:`2`, which 90 um channels reach with three pairs under the notch. Channels are narrower only where the counted corridors allow it.
+     - runs/12 (candidates A to C at global route), die-area goal of sign-off (runs/13)
+   * - T2
+     - The arm under the notch is 3H/5 - 699 um tall, about 855 um at the goal, so it holds three facing pairs at most. No whole bank fits, and at least one bank is split.
+     - high
+     - Banks 1 and 3 are split. Each part keeps the frozen RTL's stages (far read register to the bank's port register in one cycle, write command to both parts in one cycle), and the hold padding of a shared net stands ahead of the fanout. SRAM input hold at the fast corner was compared between the candidates.
+     - runs/12 (split-bank figures at global route), sign-off's slack at the fast corner (runs/13)
+   * - T3
+     - Corridor widths taken from 1.0's layout miss the read, write, mask and address nets that moved SRAMs bring into corridors that had none.
+     - medium
+     - The widths come from each candidate's own placement and global route, with 1.0's layout as a cross-check. ``flow/top/corridors.tcl`` counts the nets of every corridor at each global route.
+     - runs/12, ``5_1_grt.corridors.txt`` of every top build
+   * - T4
+     - A rule of clocks and resets on the west edge would have moved ``hclk`` and ``hresetn`` away from the AHB-Lite port.
+     - medium
+     - ``clk``, ``rst_n``, the streams and scan stand on the west edge, and the AHB-Lite port with ``hclk``, ``hresetn`` and ``irq`` on the north edge of the west arm, as in 1.0.
+     - ``top-floorplan-check`` (pin sides) and sign-off's pin order (runs/13)
+   * - T5
+     - A top check of 3% in all would pass a top at 2.5% on top of the tile's 1.0%.
+     - medium
+     - The top's static drop is held within its own share of 2.0% on each rail, the specification's limit in the top's configuration.
+     - sign-off's ir check of the top: 0.337% and 0.354% (runs/13)
+   * - H2
+     - The thinnest margins of release 1.1 are hold into the SRAM data inputs at the fast corner (+0.056 ns, ``strip[3]`` ``cand_din[44]``) and the clock skew at the slow corner (0.697 of 0.8 ns). An ECO could spend either without a check failing.
+     - medium
+     - Both are measured before and after the ECO by the same script on the same extraction, and a loss fails ``eco-margins``. A first placement that added six leaf buffers on parent nets slowed a sibling leaf by 35 ps and took hold into ``collector.read_index[0]`` from +0.079 to +0.045 ns; new registers now join leaves that have a load to spare within 150 um first.
+     - ``eco-margins`` and ``eco-clock-check`` (runs/16)
+   * - E1
+     - An ECO that copies only the fan-in cones of changed registers keeps 1.1's ``hrdata`` multiplexer, which is combinational to the port, so a write of 0x155 to 0x2C reads back 0 and equivalence fails on ``hrdata``.
+     - high
+     - The patch points come from equivalence runs of the routed 1.1 netlist against the patched synthesis, outputs included. The first run lists the 44 registers that 1.1 lacks, the second, with those added, the 15 points that still differ (``hrdata[10:0]`` and the valid bit of the four output FIFO entries), and the third must prove the patched netlist equal before placement.
+     - rounds a, b and c of the ECO stage (runs/15), sign-off's equiv against the resynthesised patched RTL, run ``registers`` of the patched testbench
+   * - E2
+     - The clock tree's leaves are built to the cells' fanout limit of 8, so a new flop on the nearest full leaf breaks the fanout limit, and repairing that leaf breaks the frozen clock tree.
+     - high
+     - A new flop joins the nearest leaf with a load to spare within 150 um. Where none is, a copy of the nearest leaf buffer is added on a parent net with a load to spare at the same depth, and named under ``except``. Reset buffers and tie cells follow the same rule. No existing tree cell is moved, resized or removed.
+     - sign-off's frozen clock tree and fanout checks, ``eco-clock-check`` (skew before and after) (runs/16)
+   * - E3
+     - Repair, hold buffers and diodes add cells that synthesis does not count, a resized start cell can be moved by legalisation, and the router also reroutes neighbours, so goals fixed from synthesis alone cannot hold.
+     - medium
+     - Every start cell is locked around legalisation and kept from repair, every unchanged net is kept from repair, and only the changed nets lose their wires. The goals' bounds come from the first ECO run and are derived in the specification. The router still moves the wires of neighbouring nets to reach the new cells' pins (365 nets), which holding those wires fixed cannot avoid: 104 pins then had no access.
+     - sign-off's frozen check and the goals cells_added, cells_moved and nets_rerouted (runs/15, runs/16)
+   * - E4
+     - The output word is read from the output FIFO, so gating at its read side would flip the valid bit of a beat that waits with ``m_axis_tready`` low while the shadows load.
+     - low
+     - The collector clears the valid bit as the result is written into the FIFO.
+     - run ``gate`` of the patched testbench: ``m_axis_tready`` held low across the drain in both directions between two gates (a copy that gates at the read side fails it)
+   * - E5
+     - Linking the 22 new ``clk`` flops beside their neighbours puts them into one chain of about 712 flops against about 690, against a balance rule of one flop, while balancing sends flops to chains millimetres away.
+     - low
+     - Each new flop goes into the nearest chain of its clock, ahead of its nearest flop and never between a synchronizer's stages, with every chain within the specification's 800 flops. The specification gives the new lengths.
+     - ``flow/eco/chains.tcl`` (chain lengths), ``eco-scan-check`` through every chain (runs/16)

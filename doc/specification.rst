@@ -858,6 +858,73 @@ SRAM read
 
 The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Each output pin drives one sg13g2_buf_8 placed beside it, which carries the bit to the read register. The read register's clock comes through the read clock gate, about 1.7 ns after the macro's, which lends the path that time. In release 1.0 three sg13g2_buf_1 in a row carried the worst read bit 1.38 ns into 140 fF at a slew of 0.93 ns. With the drivers the worst read path has 1.69 ns of slack at the slow corner, 0.30 ns from the output pin to the register, and the worst read data slew is 0.33 ns (runs/13, flow extraction).
 
+ECO of release 1.2
+==================
+
+Release 1.2 adds the minimum-range gate (see `Output word and void pixels`_) as an ECO on release 1.1's routed top, because the SoC has integrated that layout. The tile, its views and its GDS stay those of release 1.1. The released RTL, constraints, layout scripts and testbench are not edited, so that ``make`` still rebuilds release 1.1. The change is a patch under ``eco/min_range`` (RTL, testbench and test cases), which ``make eco-source`` applies to a copy in the build folder. The ECO is a scripted stage on the rebuilt 1.1 routed database (``make eco-final``), and ``signoff/ddn_top_eco.toml`` signs it off with the top's limits and release 1.1's outline as its die-area goal.
+
+Units changed
+-------------
+
+``ddn_regs`` gains ``MIN_RANGE`` at word 0x0B, with its write and read. ``ddn_config_sync`` carries it in the transfer copy, staging and shadow, which grow from 107 to 118 bits, the new bits on top. ``ddn_collector`` compares the result's depth with the shadow ``MIN_RANGE`` and clears bit 13 of the word that it writes into the output FIFO. ``ddn_top`` wires the two new buses. No port, clock, reset, crossing or SRAM changes, and the new register names leave every 1.1 register's name as it was.
+
+Stage
+-----
+
+1. The patched RTL is synthesised with the base's settings. An equivalence run of the routed 1.1 netlist against it lists the registers without a partner: the 44 new ones (11 each of ``MIN_RANGE``, the transfer copy, staging and shadow). These are copied in with their fan-in cones, and a second run lists what still differs, registers and outputs alike: ``hrdata[10:0]``, whose read multiplexer is combinational to the port, and the valid bit of the four output FIFO entries. Their cones are copied in too, and a third run must prove the patched netlist equal to the patched synthesis before placement. A cone stops at registers, ports, macros and at any net that a random simulation of both netlists (1,024 patterns from the same words on ports and register outputs) shows equal, or complementary, to a net of the routed design. The third run proves that choice. The patch is 287 cells of synthesis: the 44 registers and 243 gates. The 79 gates of 1.1 that drive nothing afterwards are removed.
+2. New cells are placed at the mean of the pins on their data nets, a gate's loads counted ten times, so that a cone gathers at the register or port that it feeds. Registers are placed at the mean of their input pins. Every start cell is locked during legalisation, and fill cells give way only where new cells stand.
+3. A new flop becomes a scan flop and is linked into the chain of its own clock just ahead of its nearest flop, never between a synchronizer's two stages. It joins the nearest clock leaf, reset buffer or tie cell that drives fewer than eight loads within 150 um. Where none is near, a copy of the nearest leaf's driver is added on the input net of a driver at the same depth that has a load to spare. No existing tree cell is moved, resized or removed.
+4. Every start cell and every unchanged net are kept from repair. ``repair_design`` buffers the changed nets, which alone lose their wires and are routed incrementally. Their timing is repaired once on the extracted parasitics of that route, and the nets that this changes are routed again. The detailed router cures the antennas of the nets that it routes. The flow's last steps write the final database and the GDS with the SRAMs' and tiles' layouts merged.
+
+.. list-table:: Scan chains after the ECO
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - chain
+     - 1.1
+     - 1.2
+     - new flops
+   * - 24 (``clk``)
+     - 689
+     - 690
+     - 1
+   * - 26 (``clk``)
+     - 691
+     - 701
+     - 10
+   * - 30 (``clk``)
+     - 692
+     - 703
+     - 11
+   * - 31 (``hclk``)
+     - 271
+     - 293
+     - 22
+
+The other chains keep their lengths, and every chain stays within 800 flops. 43 of the 44 new flops joined existing clock leaves with a load to spare, and one sg13g2_buf_8 leaf buffer, on a parent net of the ``hclk`` tree, clocks the other eight ``MIN_RANGE`` flops. The reset and tie loads all joined existing drivers.
+
+Bounds
+------
+
+The ECO's goals bound what its first run did (runs/15), and they do not move afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - figure
+     - bound
+     - derivation
+   * - ``cells_added``
+     - 345
+     - the patch's 287 cells of synthesis, at most ceil(44 / 8) = 6 leaf buffers for the new flops, at most ceil(11 / 8) = 2 tie cells for the transfer copy, which has no reset, and 50 cells of repair. The first run added 326: 287, one leaf buffer and 38 buffers of repair.
+   * - ``cells_moved``
+     - 0
+     - start cells are locked.
+   * - ``nets_rerouted``
+     - 1,400
+     - the first run's 1,382, rounded up: the patch's new nets, the 1.1 nets whose pins changed, 334 nets that an antenna repair after global routing bridged, and the neighbours that the router moved to reach the new pins. Without that repair the figure is 1,047.
+
 Cells and throughput
 ====================
 

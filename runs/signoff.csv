@@ -26,3 +26,17 @@ ddn_top,setup_slack_ns,0.976907
 ddn_top,synth_cells,15539
 ddn_top,timed_endpoints,31711
 ddn_top,wire_length_um,5.5487e+06
+ddn_top_eco,bench_frame_cycles,49152
+ddn_top_eco,cell_area_um2,607497
+ddn_top_eco,core_area_um2,8.03328e+06
+ddn_top_eco,die_area_um2,8.1562e+06
+ddn_top_eco,excepted_endpoints,1988
+ddn_top_eco,exceptions,6
+ddn_top_eco,hold_slack_ns,0.055852
+ddn_top_eco,max_delays_ns,47.5
+ddn_top_eco,period_ns,7.5
+ddn_top_eco,power_mw,178.391
+ddn_top_eco,setup_slack_ns,0.761839
+ddn_top_eco,synth_cells,15743
+ddn_top_eco,timed_endpoints,31953
+ddn_top_eco,wire_length_um,5.59385e+06
