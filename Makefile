@@ -52,14 +52,17 @@ handoff: $(HANDOFF_VIEWS)
 top-floorplan-check: top-final
 	$(PYTHON_EXE) scripts/check_floorplan.py top $(BUILD)/top/6_final.def --config flow/top/config.mk
 
-# Every level from RTL to GDS, the project's own checks, then the sign-off of the tile and of the top,
-# and the hand-off constraints read back against it. The constraints select their mode from DDN_MODE
-# (func or shift), as the sign-off configurations set it.
+# Every level from RTL to GDS, release 1.2's ECO on the routed top, the project's own checks, then the
+# sign-off of the tile, of the 1.1 top and of the ECO top, each with its hand-off constraints read back
+# against it. The constraints select their mode from DDN_MODE (func or shift), as the sign-off
+# configurations set it.
 signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test \
-    top-floorplan-check top-antenna-strict antenna-self-test
+    top-floorplan-check top-antenna-strict antenna-self-test eco-checks
 	signoff run signoff/ddn_tile.toml
 	signoff run signoff/ddn_top.toml
 	$(MAKE) handoff-sdc-check
+	signoff run signoff/ddn_top_eco.toml
+	$(MAKE) eco-handoff-sdc-check
 
 # The tile's abstract carries no antenna areas, so the stock antenna check passes nets into the tiles
 # whatever their ratio. This stricter copy of the kit's antenna deck, generated from the installed kit
