@@ -114,5 +114,5 @@ The goals of ``signoff/ddn_top_eco.toml`` take their bounds from this run, as th
      - +0.056
 
 The worst setup path of the ECO is a new one, the ``hrdata`` read multiplexer into its output budget of 5 ns
-(``regs.data_word[7]`` to ``hrdata[8]``). The stage from the 1.1 database to the final GDS takes about
-2 minutes on 4 threads; a full top layout from its netlist takes about 4.
+(``regs.data_word[7]`` to ``hrdata[8]``). The stage from the patched RTL to the final GDS takes 141 s on 4
+threads, and the 1.1 top's layout from its netlist 314 s (runs/16).

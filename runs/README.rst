@@ -189,6 +189,26 @@ run stands beside this table.
      - 0
      - 283,580 / 602,775
      - `14-release-1.1.rst`_
+   * - 15
+     - ddn_top 1.2
+     - ECO routed, its own timing report
+     - +0.736
+     - 0
+     - +0.056
+     - incremental
+     - 0
+     - 607,497
+     - `15-eco-first-run.rst`_
+   * - 16
+     - ddn_top 1.2
+     - whole sign-off, PASS; releases of all three
+     - +0.762
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 607,497
+     - `16-signoff-1.2.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -204,3 +224,5 @@ run stands beside this table.
 .. _12-floorplan-candidates.rst: 12-floorplan-candidates.rst
 .. _13-signoff-1.1.rst: 13-signoff-1.1.rst
 .. _14-release-1.1.rst: 14-release-1.1.rst
+.. _15-eco-first-run.rst: 15-eco-first-run.rst
+.. _16-signoff-1.2.rst: 16-signoff-1.2.rst
