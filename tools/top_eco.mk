@@ -133,8 +133,12 @@ $(ECO)/scan_chains.txt: $(ECO)/6_final.odb flow/eco/chains.tcl
 	mv $@.part $@
 	cat $@
 
+$(ECO)/top_routed.png: $(ECO)/6_final.def
+	LEF_FILES="$(TOP_LEFS)" DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/top/image.tcl > $(ECO)/image_routed.log 2>&1
+
 .PHONY: eco-patch eco-place eco-route eco-final
 eco-patch: $(ECO)/1_patch.odb
 eco-place: $(ECO)/2_place.odb
 eco-route: $(ECO)/4_repair.odb
-eco-final: $(ECO)/6_final.odb $(ECO)/ddn_top.gds $(ECO)/scan_chains.txt
+eco-final: $(ECO)/6_final.odb $(ECO)/ddn_top.gds $(ECO)/scan_chains.txt $(ECO)/top_routed.png
