@@ -149,5 +149,12 @@ All three with ``--release``, one after the other on the same build::
 CI (``.ci/run``) from a clean clone of commit 8106e08 with an empty HOME: 17 passed, 0 failed in 776 s, with
 the ECO configuration's lock, design and bench (30 s).
 
+``make signoff`` from a clean clone of commit 91aeb49, with an empty build folder and HOME: rc=0 in 4,518 s
+(75 min). It rebuilt the tile, the 1.1 top and the ECO, ran every own check of both tops, and gave SIGNOFF
+PASS for ddn_tile (28 checks), ddn_top (30) and ddn_top_eco (31), the lock being N/A outside the checkout;
+both hand-off SDC read-backs passed (``PASS sdc read-back: 0 failures, limit 5 ps``). The tile's, the 1.1
+top's and the ECO's final DEFs are byte-identical to the signed-off ones. CI from a clean clone of commit
+572a0e7: 17 passed, 0 failed in 631 s.
+
 The ECO top's drc with the kit's extra rules (``signoff run signoff/ddn_top_eco_drc.toml --only drc``): PASS,
 3 of 3 items, 1,730 s. Not checked: density and fill, as in 1.1.
