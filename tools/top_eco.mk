@@ -55,7 +55,7 @@ endef
 $(ECO)/1_patch.odb: $(ECO)/layout.sha1
 	mkdir -p $(ECO_EQ)
 	LIB_FILES="$(SLOW_LIB) $(SRAM_SLOW_LIB) $(TOP_TILE_LIB)" SYNTH_NETLIST=$(ECO_SYNTH)/synth.v TOP=ddn_top \
-	  VERILOG_FILE=$(ECO_EQ)/golden.v REMOVE_PORTS=scan_out $(LAYPNR_RUN) tools/eqcheck/golden.tcl > $(ECO_EQ)/golden.log
+	  VERILOG_FILE=$(ECO_EQ)/golden.v REMOVE_PORTS=scan_out $(LAYPNR_RUN) tools/eqcheck/netlist.tcl > $(ECO_EQ)/golden.log
 	$(call eco_equivalence,$(ECO_EQ)/a,$(TOP)/6_final.odb)
 	$(PYTHON_EXE) scripts/eco/points.py $(ECO_EQ)/a/report.json unmatched > $(ECO)/points_a.txt
 	$(call eco_patch,$(ECO)/points_a.txt,$(ECO)/cones_a.tcl,$(ECO_EQ)/patch_a.odb,$(ECO_EQ)/patch_a.txt)
