@@ -26,6 +26,7 @@ tile-scan-check: $(TILE)/6_final.odb
 # model. top.mk, which names the top's folder, is read after this file, so the prerequisite spells it out.
 SCAN_TOP_SIM := $(BUILD)/scan-top
 SCAN_TOP_NETLIST ?= $(BUILD)/top/6_final.v
+SCAN_TOP_CHAINS ?= $(BUILD)/top/scan_chains.txt
 KIT_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 top-scan-check: $(BUILD)/top/6_final.odb $(TILE)/6_final.odb
@@ -34,7 +35,7 @@ top-scan-check: $(BUILD)/top/6_final.odb $(TILE)/6_final.odb
 	  $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SCAN_NETLIST) $(SCAN_TOP_NETLIST) \
 	  $(RTL_PACKAGE) scripts/scan_shift/scan_shift_tb.sv \
-	  +chains=$(BUILD)/top/scan_chains.txt +tile_chains=$(TILE)/scan_chains.txt | tee $(SCAN_TOP_SIM)/result.txt
+	  +chains=$(SCAN_TOP_CHAINS) +tile_chains=$(TILE)/scan_chains.txt | tee $(SCAN_TOP_SIM)/result.txt
 
 # The bench's runs with the SRAM reads, read register loads and exchange loads checked inside the
 # design against the schedule. Sign-off keeps its bench outside the design, so this build is separate.

@@ -30,15 +30,10 @@ eco-clock-check: top-clock-check $(ECO)/6_final.odb scripts/eco_checks/before_af
 
 # scan shift through every chain of the ECO netlist, with the tile's netlist in the four instances
 ECO_SCAN := $(ECO_CHECKS)/scan
-ECO_SCAN_CHAINS := $(ECO)/scan_chains.txt
 
 eco-scan-check: $(ECO)/scan_chains.txt $(TILE)/6_final.odb
-	mkdir -p $(ECO_SCAN)
-	$(POPPY) sim --top scan_shift_tb -G TOP=1 $(POPPY_OPTIONS) $(KIT_CELL_MODELS)/sg13g2_udp.v \
-	  $(KIT_CELL_MODELS)/sg13g2_stdcell.v $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	  $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v $(SCAN_NETLIST) $(ECO)/6_final.v \
-	  $(ECO_SRC)/$(RTL_PACKAGE) scripts/scan_shift/scan_shift_tb.sv \
-	  +chains=$(ECO_SCAN_CHAINS) +tile_chains=$(TILE)/scan_chains.txt | tee $(ECO_SCAN)/result.txt
+	$(MAKE) --no-print-directory top-scan-check SCAN_TOP_NETLIST=$(ECO)/6_final.v SCAN_TOP_CHAINS=$< \
+	  SCAN_TOP_SIM=$(ECO_SCAN)
 
 # four-state reset simulation with the patched copies in place of the released files that they change
 eco-fourstate-check: $(ECO_SRC)/patched.sha1
