@@ -44,15 +44,25 @@ INSIDE_MODELS := $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
   $(KIT_SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $(KIT_CELL_MODELS)/sg13g2_udp.v $(KIT_CELL_MODELS)/sg13g2_stdcell.v
 INSIDE_RTL ?= $(RTL_TOP)
+INSIDE_TB ?= tb
+INSIDE_RUNS ?= $(INSIDE_TB)/runs.txt
+INSIDE_ARGS ?= +period_ns=7.5
 
-.PHONY: inside-check
-inside-check:
+# release 1.2 on its patched RTL, bench and runs, every run with the patched cases
+eco-inside-check: private INSIDE_DIR = $(ECO_CHECKS)/inside
+eco-inside-check: private INSIDE_RTL = $(ECO_RTL)
+eco-inside-check: private INSIDE_TB = $(ECO_SRC)/tb
+eco-inside-check: private INSIDE_ARGS += +cases=$(ECO_SRC)/tests/cases
+eco-inside-check: $(ECO_SRC)/patched.sha1
+
+.PHONY: inside-check eco-inside-check
+inside-check eco-inside-check:
 	mkdir -p $(INSIDE_DIR)
 	while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
-	  $(POPPY) sim --top ddn_tb_inside $(POPPY_OPTIONS) $(INSIDE_RTL) $(INSIDE_MODELS) tb/ddn_tb.sv \
-	    tb/ddn_tb_assertions.sv tb/inside/ddn_tb_inside.sv $$args +period_ns=7.5 > $(INSIDE_DIR)/$$name.log 2>&1 \
+	  $(POPPY) sim --top ddn_tb_inside $(POPPY_OPTIONS) $(INSIDE_RTL) $(INSIDE_MODELS) $(INSIDE_TB)/ddn_tb.sv \
+	    $(INSIDE_TB)/ddn_tb_assertions.sv $(INSIDE_TB)/inside/ddn_tb_inside.sv $$args $(INSIDE_ARGS) > $(INSIDE_DIR)/$$name.log 2>&1 \
 	    && grep -q '^BENCH PASS$$' $(INSIDE_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(INSIDE_DIR)/$$name.log \
 	    || { echo "$$name: FAIL (log in $(INSIDE_DIR)/$$name.log)"; exit 1; }; \
 	  echo "$$name: $$(tail -n 1 $(INSIDE_DIR)/$$name.log)"; \
-	done < tb/runs.txt
+	done < $(INSIDE_RUNS)
