@@ -98,11 +98,13 @@ $(SPARE_TOP)/6_final.odb $(SPARE_TOP)/6_final.def $(SPARE_TOP)/ddn_top.gds &: $(
 	cp $(SPARE_TOP_RESULTS)/6_final.spef $(SPARE_TOP)/6_final.spef
 	$(PYTHON_EXE) flow/top/outline_gds.py $(SPARE_TOP_RESULTS)/6_final.gds $(SPARE_TOP)/6_final.def $(SPARE_TOP)/ddn_top.gds
 
-# pictures with the spares drawn over the routed layout
-$(SPARE)/%_spares.png: $(SPARE)/%/6_final.def flow/spare/image.tcl
+# Pictures with the spares painted over the placed cells: OpenROAD draws the placement, the spares alone
+# and the empty die in one view, and the spares' pixels are painted over the first.
+$(SPARE)/%_spares.png: $(SPARE)/%/6_final.def flow/spare/image.tcl scripts/spare/overlay.py
 	LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(if $(filter top,$*),$(SPARE_TOP_LEFS),$(STDCELL_LEF))" \
-	  DEF_FILE=$< IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+	  DEF_FILE=$< IMAGE_FILE=$(SPARE)/$*.png QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash -threads $(THREADS) flow/spare/image.tcl > $(SPARE)/image_$*.log 2>&1
+	$(PYTHON_EXE) scripts/spare/overlay.py $(SPARE)/$*_layout.png $(SPARE)/$*_alone.png $(SPARE)/$*_empty.png $@
 
 .PHONY: spare-tile spare-top spare-final
 spare-tile: $(SPARE_TILE)/6_final.odb $(SPARE_TILE)/ddn_tile.gds $(SPARE_TILE_VIEWS)
