@@ -12,6 +12,19 @@ ddn_tile,setup_slack_ns,0.303158
 ddn_tile,synth_cells,12342
 ddn_tile,timed_endpoints,10378
 ddn_tile,wire_length_um,723936
+ddn_tile_spare,bench_frame_cycles,49152
+ddn_tile_spare,cell_area_um2,292993
+ddn_tile_spare,core_area_um2,467707
+ddn_tile_spare,die_area_um2,484893
+ddn_tile_spare,excepted_endpoints,0
+ddn_tile_spare,exceptions,2
+ddn_tile_spare,hold_slack_ns,0.091533
+ddn_tile_spare,period_ns,7.5
+ddn_tile_spare,power_mw,19.9488
+ddn_tile_spare,setup_slack_ns,0.303548
+ddn_tile_spare,synth_cells,12342
+ddn_tile_spare,timed_endpoints,10378
+ddn_tile_spare,wire_length_um,732350
 ddn_top,bench_frame_cycles,49152
 ddn_top,cell_area_um2,602775
 ddn_top,core_area_um2,8.03328e+06
@@ -40,3 +53,17 @@ ddn_top_eco,setup_slack_ns,0.761839
 ddn_top_eco,synth_cells,15743
 ddn_top_eco,timed_endpoints,31953
 ddn_top_eco,wire_length_um,5.59385e+06
+ddn_top_spare,bench_frame_cycles,49152
+ddn_top_spare,cell_area_um2,647989
+ddn_top_spare,core_area_um2,8.03328e+06
+ddn_top_spare,die_area_um2,8.1562e+06
+ddn_top_spare,excepted_endpoints,1988
+ddn_top_spare,exceptions,6
+ddn_top_spare,hold_slack_ns,0.055807
+ddn_top_spare,max_delays_ns,47.5
+ddn_top_spare,period_ns,7.5
+ddn_top_spare,power_mw,178.434
+ddn_top_spare,setup_slack_ns,0.761839
+ddn_top_spare,synth_cells,15743
+ddn_top_spare,timed_endpoints,31953
+ddn_top_spare,wire_length_um,5.63036e+06
