@@ -318,7 +318,7 @@ def check_outline(report, level, design):
     return notch
 
 
-def check_utilization(report, design, lef, config):
+def check_utilization(report, design, lef, config, final=False):
     rows = 0.0
     for row in design["rows"]:
         site = lef["sites"].get(row[1])
@@ -335,8 +335,13 @@ def check_utilization(report, design, lef, config):
         report.item("utilization", False, "no rows")
         return
     measured = 100.0 * cells / rows
-    report.item("utilization", abs(measured - TILE_UTILIZATION) <= UTILIZATION_TOLERANCE,
-                f"{measured:.1f}% of {rows:.0f} um2 (target {TILE_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
+    if final:
+        # the target sizes the floorplan, so a routed DEF, with its tree, repair and spare cells, is not held to it
+        report.item("utilization", True, f"{measured:.1f}% of {rows:.0f} um2 in the final DEF, not judged; "
+                    f"the target of {TILE_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f} holds at placement")
+    else:
+        report.item("utilization", abs(measured - TILE_UTILIZATION) <= UTILIZATION_TOLERANCE,
+                    f"{measured:.1f}% of {rows:.0f} um2 (target {TILE_UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
     for key, scale in (("CORE_UTILIZATION", 1.0), ("TILE_UTILIZATION", 100.0)):
         if key in config:
             value = float(config[key]) * scale
@@ -602,13 +607,18 @@ def check_chains(report, design, lef):
             wrong.append(f"{port} has {len(chain)} flops")
         if len(clocks) != 1:
             wrong.append(f"{port} mixes clocks {', '.join(sorted(str(c) for c in clocks))}")
-    missing = len(flops) - len(seen)
+    # spare flops stay off the chains until a change links them
+    spares = {flop for flop in flops if flop.startswith("spare_")}
+    if spares & seen:
+        wrong.append(f"{len(spares & seen)} spare flops on a chain")
+    missing = len(flops) - len(seen | spares)
     if missing:
         wrong.append(f"{missing} scan flops on no chain")
     if plain:
         wrong.append(f"{len(plain)} flops without scan")
     report.item("scan_chains", not wrong, f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops"
                 f" on {', '.join(sorted(str(root) for root in roots))}"
+                + (f", {len(spares)} spare flops on none" if spares else "")
                 + ("; " + ", ".join(wrong[:6]) if wrong else ""))
 
 
@@ -751,14 +761,14 @@ def check_abstract(def_path, lef_path, gds_path, pending=()):
     return report
 
 
-def check(level, def_path, lef_paths, config_paths, pending=()):
+def check(level, def_path, lef_paths, config_paths, pending=(), final=False):
     lef = read_lef(lef_paths)
     design = read_def(def_path)
     config = settings(config_paths)
     report = Report(level, set(pending))
     notch = check_outline(report, level, design)
     if level == "tile":
-        check_utilization(report, design, lef, config)
+        check_utilization(report, design, lef, config, final)
     else:
         check_notch(report, notch, design, lef)
     check_pins(report, level, design)
@@ -1002,6 +1012,7 @@ def main():
     parser.add_argument("--abstract", metavar="BLOCK.lef")
     parser.add_argument("--gds", metavar="BLOCK.gds")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--final", action="store_true", help="a routed DEF: report the tile's utilization only")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -1023,7 +1034,7 @@ def main():
     if missing:
         print(f"FAIL floorplan of {args.level}: no file {', '.join(missing)}")
         return 1
-    report = check(args.level, args.def_path, lefs, args.config, read_pending(args.pending))
+    report = check(args.level, args.def_path, lefs, args.config, read_pending(args.pending), args.final)
     verdict = "FAIL" if report.failed else "OPEN" if report.open else "PASS"
     print(f"{verdict} floorplan of {args.level}: {len(report.failed)} checks failed, {len(report.open)} pending")
     return 1 if report.failed else 0

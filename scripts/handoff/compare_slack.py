@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
 """usage: compare_slack.py READBACK SIGNOFF [--limit NS] [--levels ...] [--modes ...] [--corners ...]
+                        [--unclocked PATTERN...]
 
 READBACK holds readback_LEVEL_MODE_CORNER.log and .check from scripts/handoff/read_sdc.tcl,
-SIGNOFF the sign-off reports (LEVEL/report.json).
+SIGNOFF the sign-off reports (LEVEL/report.json). --unclocked names register pins that may stand in the
+timer's list of unclocked register pins, such as spare flops' clock pins tied low; any other line of the
+check output fails.
 """
 
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -17,6 +21,24 @@ def figure(figures, kind, mode, corner):
     return (figures[names[0]], names[0]) if len(names) == 1 else (None, None)
 
 
+def allowed_unclocked(check, patterns):
+    """The check output without the unclocked-pin warning, where every pin that it lists is allowed."""
+    if not patterns:
+        return check
+    kept, index = [], 0
+    while index < len(check):
+        found = re.match(r"^Warning: There (?:are|is) (\d+) unclocked register/latch pins?\.$", check[index])
+        if found:
+            count = int(found.group(1))
+            pins = [line.strip() for line in check[index + 1:index + 1 + count]]
+            if len(pins) == count and all(any(fnmatch.fnmatchcase(pin, p) for p in patterns) for pin in pins):
+                index += 1 + count
+                continue
+        kept.append(check[index])
+        index += 1
+    return kept
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("folder")
@@ -25,6 +47,7 @@ def main():
     parser.add_argument("--levels", nargs="+", default=["ddn_tile", "ddn_top"])
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typ", "fast"])
+    parser.add_argument("--unclocked", nargs="+", default=[])
     args = parser.parse_args()
 
     failures = []
@@ -50,6 +73,7 @@ def main():
                 if os.path.exists(stem + ".check"):
                     with open(stem + ".check") as handle:
                         check = [line.rstrip() for line in handle if line.strip()]
+                    check = allowed_unclocked(check, args.unclocked)
                 row = f"{level:9} {mode:6} {corner:6}"
                 for index, kind in enumerate(("setup", "hold")):
                     reference, _ = figure(figures, kind, mode, corner)
