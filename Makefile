@@ -38,6 +38,7 @@ ci-flow: tile-synth tile-place tile-eq
 include eco/min_range/source.mk
 -include $(sort $(wildcard tools/*.mk))
 include model/cases.mk
+include scripts/spare/check.mk
 
 clean-tile:
 	rm -rf $(BUILD)/tile/orfs $(BUILD)/tile/*.odb $(BUILD)/tile/*.def $(BUILD)/tile/*.sha1 $(BUILD)/synth/ddn_tile
@@ -52,17 +53,39 @@ handoff: $(HANDOFF_VIEWS)
 top-floorplan-check: top-final
 	$(PYTHON_EXE) scripts/check_floorplan.py top $(BUILD)/top/6_final.def --config flow/top/config.mk
 
-# Every level from RTL to GDS, release 1.2's ECO on the routed top, the project's own checks, then the
-# sign-off of the tile, of the 1.1 top and of the ECO top, each with its hand-off constraints read back
-# against it. The constraints select their mode from DDN_MODE (func or shift), as the sign-off
-# configurations set it.
+# Every level from RTL to GDS, release 1.2's ECO on the routed top, release 1.3's spare cells on the
+# routed tile and ECO top, the project's own checks, then the sign-off of the tile, of the 1.1 top, of
+# the ECO top and of the two spare levels, each with its hand-off constraints read back against it.
+# The constraints select their mode from DDN_MODE (func or shift), as the sign-off configurations set it.
 signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test \
-    top-floorplan-check top-antenna-strict antenna-self-test eco-checks
+    top-floorplan-check top-antenna-strict antenna-self-test inside-check eco-checks eco-inside-check \
+    spare-final spare-check spare-check-failing spare-checks
 	signoff run signoff/ddn_tile.toml
 	signoff run signoff/ddn_top.toml
 	$(MAKE) handoff-sdc-check
 	signoff run signoff/ddn_top_eco.toml
 	$(MAKE) eco-handoff-sdc-check
+	signoff run signoff/ddn_tile_spare.toml
+	signoff run signoff/ddn_top_spare.toml
+	$(MAKE) spare-handoff-sdc-check spare-margins
+
+# The spare check of each 1.3 level, which also lists every spare for later metal changes, and the
+# check seen to fail on a copy of the tile with one cluster taken out.
+SPARE_CHECK_LEVEL = $(PYTHON_EXE) $(SPARE_CHECK) $< --cluster flow/spare/cluster.txt --list $@.part
+.PHONY: spare-check spare-check-failing
+spare-check: $(SPARE_TILE)/spares.txt $(SPARE_TOP)/spares.txt
+
+$(SPARE_TILE)/spares.txt: $(SPARE_TILE)/6_final.def $(SPARE_CHECK) flow/spare/cluster.txt
+	$(SPARE_CHECK_LEVEL) --lef $(STDCELL_LEF) --distance $(SPARE_TILE_DISTANCE) | tee $(SPARE_TILE)/spare_check.txt
+	mv $@.part $@
+
+$(SPARE_TOP)/spares.txt: $(SPARE_TOP)/6_final.def $(SPARE_CHECK) flow/spare/cluster.txt
+	$(SPARE_CHECK_LEVEL) --lef $(SPARE_TOP_LEFS) --distance $(SPARE_TOP_DISTANCE) | tee $(SPARE_TOP)/spare_check.txt
+	mv $@.part $@
+
+spare-check-failing: $(SPARE_TILE)/6_final.def
+	$(MAKE) --no-print-directory spare-check-self-test SPARE_CHECK_DEF=$< SPARE_CHECK_LEFS=$(STDCELL_LEF) \
+	  SPARE_CHECK_DISTANCE=$(SPARE_TILE_DISTANCE) SPARE_CHECK_DIR=$(BUILD)/spare-checks/self-test
 
 # The tile's abstract carries no antenna areas, so the stock antenna check passes nets into the tiles
 # whatever their ratio. This stricter copy of the kit's antenna deck, generated from the installed kit
