@@ -206,7 +206,8 @@ def main():
                 table.miss(name, f"no figure {side}")
         change = "-"
         if "before" in row and "after" in row:
-            change = f"{1000 * (row['after'] - row['before']):+.1f} ps"
+            difference = row["after"] - row["before"]
+            change = f"{1000 * difference:+.1f} ps" if row["unit"] == "ns" else f"{difference:+.3f}"
         margin = ""
         if name in margins:
             sense, limit = margins[name]
