@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, and H2 one of the review of release 1.1. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, and J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -220,3 +220,33 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - Each new flop goes into the nearest chain of its clock, ahead of its nearest flop and never between a synchronizer's stages, with every chain within the specification's 800 flops. The specification gives the new lengths.
      - ``flow/eco/chains.tcl`` (chain lengths), ``eco-scan-check`` through every chain (runs/16)
+   * - K1
+     - The inside build of the testbench is the only run that catches surviving mutants 18 and 25 of the top (``ddn_bank.sv`` line 154, a candidate bit stuck at 1, and line 261, ``!depth_wen[n]`` stuck at 1). On release 1.2's patched sources it had run once by hand, so a later change that lost this could land unseen.
+     - medium
+     - ``make eco-inside-check`` runs the inside build on the patched RTL and testbench, every run of the patched run list with the patched cases, beside ``make inside-check`` on the released sources. ``make signoff`` runs both. Release 1.3 has release 1.2's design and bench, so the same target serves it. Both mutants, applied to a copy of the patched RTL, fail it.
+     - ``eco-inside-check``: 12 runs pass in 67 s, mutants 18 and 25 fail (runs/18)
+   * - J1
+     - A metal-only change that drives an SRAM data or mask input from a spare flop is short of the macro's hold by about 0.7 ns at slow and 0.28 ns at fast, and a cluster's two buffers and two inverters give about 0.42 ns. The flow cures antennas with diodes, which ``keep = base_layers`` forbids as new cells.
+     - high
+     - The mix is derived from the routed netlists, repair cells included, and every cluster holds one ``sg13g2_dlygate4sd3_1`` and two ``sg13g2_antennanp``, tied like the other inputs.
+     - the spare check (a cluster without a kind fails), ``spare-check`` on both final databases (runs/18)
+   * - J2
+     - At the 212 um pitch that meets 150 um in open logic, a register on the centre line of a 60 um channel between SRAM pairs, midway between grid columns, is 142 um from the nearest site before halo and row offset, and 156 um with a 20 um halo.
+     - medium
+     - Sites are laid out over every open rectangle of the rows and every gap beside a macro, so a narrow channel gets a line of sites along its centre, and a cluster is added beside any cell that is still too far once the clusters are placed. The spare check holds every functional cell within 100 um (tile) or 150 um (top) of a complete cluster.
+     - ``spare-check`` (tile 95.9 um, top 147.2 um at the farthest), ``spare-check-failing`` (one cluster removed) (runs/17, runs/18)
+   * - J3
+     - The router moves neighbouring nets and clock trunks for pin access, and fixed wire status does not stop it (release 1.2 moved 365 unchanged nets), so a ``nets_rerouted`` bound from a first run would absorb functional nets, and a moved clock trunk could eat the top's 0.105 ns of skew margin.
+     - medium
+     - Only the tie nets are routed. Every other net's wiring is detached for the session and stood in for by special wiring of the same shapes, and given back unchanged afterwards. Spares stand only where their pins are clear of the design's Metal1 and Metal2 wiring. ``nets_rerouted`` then counts exactly the tie nets. Tie wires beside clock trunks still added capacitance (3.7 ps of SRAM hold in the first top run), so clock wires are fenced while the ties route.
+     - goal ``nets_rerouted`` equal to the tie nets (150 and 645), sign-off's frozen check, ``spare-margins`` (runs/17, runs/18)
+   * - J4
+     - The margin guard named only the top, while the tile is changed too and has the design's thinnest setup (+0.303 ns at slow), with hold +0.092 ns at fast and skew 0.16 ns. A 1.3 tile that lost 0.2 ns would have passed, and its rebuilt Liberty must again hold to flat timing.
+     - medium
+     - The tile's setup, hold, insertion and skew join the guard with the top's, and the model accuracy report is rebuilt from the 1.3 tile's views against flat timing of the 1.3 top.
+     - ``spare-margins``, ``spare-clock-check``, the 1.3 model accuracy report (runs/18)
+   * - J5
+     - The plan's cell budget mixed synthesized and placed counts. Release 1.2 already places 30,163 top cells against the row's 30,000, and the spares would add to it.
+     - low
+     - The ``cells`` ceiling is judged on the synthesized netlist, which spares do not change. Placed counts with and without spares are given beside it.
+     - the specification's cell table and the README's cell rows (runs/18)

@@ -925,6 +925,153 @@ The ECO's goals bound what its first run did (runs/15), and they do not move aft
      - 1,400
      - the first run's 1,382, rounded up: the patch's new nets, the 1.1 nets whose pins changed, 334 nets that an antenna repair after global routing bridged, and the neighbours that the router moved to reach the new pins. Without that repair the figure is 1,047.
 
+Spare cells of release 1.3
+==========================
+
+Release 1.3 adds clusters of spare cells to release 1.1's routed tile and to release 1.2's routed top, so that a later change of function can be made in the metal layers alone. The function, RTL, constraints and outlines are those of release 1.2. Both levels are placement ECOs on the rebuilt databases (``make spare-final``): no start cell is moved, resized or removed, and only the spares' tie nets are routed. ``signoff/ddn_tile_spare.toml`` and ``signoff/ddn_top_spare.toml`` sign them off with each level's limits and outline. The 1.3 top reads the 1.3 tile's views, rebuilt from its final database.
+
+Cluster
+-------
+
+Every cluster holds the same 18 spares. The mix follows the cell kinds of the routed levels, repair, hold and antenna cells included, and of release 1.2's patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 10 10 26 26
+
+   * - kind
+     - tile
+     - top
+     - 1.2 patch
+     - spares in a cluster
+     - reason
+   * - flops
+     - 16.0%
+     - 17.1%
+     - 44 of 287
+     - 2 ``sg13g2_sdfrbpq_1``
+     - the design's scan flop with reset; a small change adds few registers
+   * - AOI, OAI
+     - 24.3%
+     - 15.5%
+     - 87
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - the commonest complex gates; the patch's ``a22oi`` and ``a221oi`` can be built from them with AND2 cells
+   * - NAND, NOR, AND, OR
+     - 20.3%
+     - 9.1%
+     - 50
+     - 2 ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - NAND2 is the commonest two-input gate
+   * - XOR, XNOR
+     - 6.6%
+     - 0.6%
+     - 0
+     - ``sg13g2_xnor2_1``
+     - the tile's arithmetic
+   * - MUX
+     - 0.0%
+     - 0.5%
+     - 22
+     - ``sg13g2_mux2_1``
+     - the register block's read path, as in the patch
+   * - inverters, buffers
+     - 27.1%
+     - 45.2%
+     - 84
+     - 2 ``sg13g2_inv_1``, ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - ``sg13g2_buf_4`` is the kind of most clock-tree leaves (244 of 386 leaf drivers in the tile, 611 of 876 in the top), every one of which is at its fanout of 8, so a new register needs a new leaf
+   * - delay cells
+     - 1.6%
+     - 2.3%
+     - 0
+     - ``sg13g2_dlygate4sd3_1``
+     - a register into an SRAM data or mask input is short of the macro's hold by about 0.7 ns at slow, and a metal change cannot add hold buffers
+   * - diodes
+     - 0.6%
+     - 4.5%
+     - 0
+     - 2 ``sg13g2_antennanp``
+     - a metal change cannot add the diodes that the flow's antenna repair inserts
+
+Every input is tied through the cluster's own tie cells, at most eight loads on each, as the design's ties are. Eight inputs are tied high (the flops' ``RESET_B``, both inputs of the two NAND2 and of the AND2) on one ``sg13g2_tiehi``, and the other 30 low on four ``sg13g2_tielo``. A spare flop's clock, data, scan data and scan enable are low and its reset is inactive, so it is on no scan chain and no clock net, and the clock trees are unchanged. Outputs are left open. A cluster is 23 cells of 313.9 um2, of which the spares take 277.6 um2.
+
+Names start with ``spare_`` followed by the cluster's site in whole microns: cluster ``spare_217_504`` holds ``spare_217_504_nand2_1_0`` to ``spare_217_504_antennanp_1``, ties ``spare_217_504_tiehigh_0`` and ``spare_217_504_tielow_0`` to ``_3``, and tie nets ``spare_217_504_high_0`` and ``spare_217_504_low_0`` to ``_3``. Fill added where spares left gaps is named ``fill_spare_*``.
+
+Sites and count
+---------------
+
+Every functional standard cell (every placed cell but fill, decap and spares) must lie within 100 um of the centre of a complete cluster in the tile, and within 150 um in the top. The centre is the mean of the cluster's cell centres. Sites are laid out for 10 um less, since a cluster spreads over the fill around its site.
+
+Sites are found from the final DEF. The open areas are the placement rows, which the floorplan cuts at every macro halo. Each stack of equal row segments, and each gap between a macro side and the next macro or the core edge, is an open rectangle, and each gets the smallest grid of sites that reaches all of it. A rectangle narrower than twice the reach, such as a channel between SRAM pairs, the band between the tiles and the SRAM columns or the column gaps, gets one line of sites along its centre. Sites are then dropped, widest rectangles first, wherever every cell that they reach is reached by another site. Once the clusters are placed, a cluster is added beside any functional cell that is still farther than the distance less 1 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - tile
+     - top
+   * - open rectangles
+     - 1, the core
+     - 178
+   * - sites
+     - 30, a grid of 6 by 5 at 117.8 x 132.3 um (89.3 um to the farthest cell)
+     - 120 of 441 candidates (139.9 um to the farthest cell), and 9 clusters added after placement
+   * - clusters
+     - 30
+     - 129
+   * - spare and tie cells
+     - 690
+     - 2,967
+   * - area of spares and ties
+     - 9,417 um2, 3.3% of the tile's 283,576 um2 of cells
+     - 40,492 um2, 6.7% of the top's 607,497 um2 of standard cells
+   * - utilization of the free core
+     - 60.6% to 62.6%
+     - 14.2% to 15.2%
+
+The top's share is above the 2 to 3% that its cell count would suggest because distance sets the count there. Its standard cells stand at 14% of a free core of 4.28 mm2 that is mostly narrow channels between SRAMs, and a cluster reaches a disc of at most 0.07 mm2.
+
+Placement and routing
+---------------------
+
+1. Each cluster is centred within 8 um of its site, where a window of 48 x 24 um holds the most fill. Its cells, widest first, go into the free fill run nearest to that centre. A spare stands only where the design's Metal1 and Metal2 wiring leaves its tied pins clear (0.24 um, 0.74 um from a clock wire), because that wiring is held. A cluster whose centre falls in the tile's exchange fence joins the fence's group and stays inside it. Every start cell is locked during legalisation, and fill is taken out only where a spare stands.
+2. Only the tie nets are routed. For that session, every other net's wire is detached and stood in for by special wiring of the same shapes, which the router must route around and cannot move, and each clock wire above Metal1 is fenced 0.5 um wide on its own layer, so that tie wires add no capacitance beside it. The held wires are then attached again unchanged, so every start net's DEF wiring is byte-identical to the start database's. The supply layers are not touched.
+3. The flow's last steps write the final database, its parasitics and the GDS, the top's with the 1.3 tile's GDS merged.
+
+Bounds
+------
+
+The goals bound what the first run did (runs/17) and do not move afterwards. Sign-off counts 21 of a cluster's 23 cells as added, leaving out the two diodes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 14 54
+
+   * - figure
+     - tile
+     - top
+     - derivation
+   * - ``cells_added``
+     - 630
+     - 2,709
+     - 21 counted cells for each of 30 and 129 clusters
+   * - ``nets_rerouted``
+     - 150
+     - 645
+     - 5 tie nets for each cluster, and no other net, since every other net is held
+   * - ``cells_removed``
+     - 0
+     - 0
+     - no start cell is removed
+   * - ``cells_moved``
+     - 0
+     - 0
+     - start cells are locked
+
+A later change made in metal alone takes its cells from the clusters and is judged by ``keep = base_layers`` against the 1.3 databases.
+
 Cells and throughput
 ====================
 
@@ -944,17 +1091,17 @@ tiles. Trial synthesis set the planned size, and the limits stay at twice the es
      - 16,000
      - 12,300, 2,500 flops
      - 32,000
-     - 12,342 at synthesis, 2,495 flops, 11,942 without buffers and ties; 15,557 placed
+     - 12,342 at synthesis, 2,495 flops, 11,942 without buffers and ties; 15,557 placed, 16,247 in release 1.3 with its 690 spare and tie cells
    * - top cells, its own logic
      - 15,000
      - 15,400, 5,000 flops
      - 30,000
-     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 29,916 placed in release 1.1 (37,869 in 1.0)
+     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 29,916 placed in release 1.1 (37,869 in 1.0); 15,743 at synthesis and 30,163 placed in release 1.2; 33,130 placed in release 1.3 with its 2,967 spare and tie cells
    * - all levels, four tiles and the top
      - 79,000
      - 64,600
      -
-     - 62,619 at synthesis without buffers and ties; 92,144 placed in release 1.1 (100,097 in 1.0)
+     - 62,619 at synthesis without buffers and ties; 92,144 placed in release 1.1 (100,097 in 1.0); 98,118 placed in release 1.3, 5,727 of them spare and tie cells
    * - steps per frame
      - 49,152
      - 49,152
@@ -965,6 +1112,8 @@ tiles. Trial synthesis set the planned size, and the limits stay at twice the es
      - 49,152
      - 49,200
      - 49,152, from the last pixel of the second output frame to that of the third in the workload run
+
+Sign-off judges the ``cells`` limits on the synthesized netlist, which the spare cells do not change, and the placed counts stand beside it.
 
 The tile came out a quarter below its estimate, although ``CANDIDATES`` is at 4, its largest allowed value.
 The estimate assumed about 3,000 flops a tile, and the 18-step pipeline needs 2,495. The plan gave no figure
