@@ -209,6 +209,26 @@ run stands beside this table.
      - 0
      - 607,497
      - `16-signoff-1.2.rst`_
+   * - 17
+     - tile and top 1.3
+     - spare clusters placed, tie nets routed; first sign-off, tile FAIL (frozen), top PASS with SRAM hold -3.7 ps
+     - +0.305 / +0.762
+     - 0
+     - +0.092 / +0.052
+     - tie nets only
+     - 0
+     - 292,993 / 647,989
+     - `17-spare-first-run.rst`_
+   * - 18
+     - tile and top 1.3
+     - whole sign-off, PASS; releases of both; own checks and margins
+     - +0.304 / +0.762
+     - 0
+     - +0.092 / +0.056
+     - 0
+     - 0
+     - 292,993 / 647,989
+     - `18-signoff-1.3.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -226,3 +246,5 @@ run stands beside this table.
 .. _14-release-1.1.rst: 14-release-1.1.rst
 .. _15-eco-first-run.rst: 15-eco-first-run.rst
 .. _16-signoff-1.2.rst: 16-signoff-1.2.rst
+.. _17-spare-first-run.rst: 17-spare-first-run.rst
+.. _18-signoff-1.3.rst: 18-signoff-1.3.rst
