@@ -16,7 +16,7 @@ Release 1.2 is an ECO on release 1.1's routed top. The outline, pins and pin ord
 Release 1.3
 ===========
 
-Release 1.3 adds spare cells to both levels and changes nothing of the function, the ports, the registers or the outlines of release 1.2. Every cell, clock tree and wire of release 1.2's top and release 1.1's tile stays where it was, and only the spares, their tie cells and their tie nets are new (see the Ophicleide-DDN specification, Spare cells of release 1.3). An SoC floorplan built for 1.1 or 1.2 takes 1.3 as it stands. ``make spare-handoff`` builds the views of both 1.3 levels into ``build/handoff-spare``, in the same files as below, with the tile's views rebuilt from the 1.3 tile and a list of the spares of each level, ``ddn_tile/spares.txt`` and ``ddn_top/spares.txt``. Each line of a list gives a spare or tie cell's name, kind, cluster, origin in microns and orientation.
+Release 1.3 adds spare cells to both levels and changes nothing of the function, the ports, the registers or the outlines of release 1.2. Every cell, clock tree and wire of release 1.2's top and release 1.1's tile stays where it was, and only the spares, their tie cells and their tie nets are new (see the Ophicleide-DDN specification, Spare cells of release 1.3). An SoC floorplan built for 1.1 or 1.2 takes 1.3 as it stands. ``make spare-handoff`` builds the views of both 1.3 levels into ``build/handoff-spare``, in the same files as below, with the tile's views rebuilt from the 1.3 tile and a list of the spares of each level, ``ddn_tile/ddn_tile_spares.txt`` and ``ddn_top/ddn_top_spares.txt``. Each line of a list gives a spare or tie cell's name, kind, cluster, origin in microns and orientation.
 
 A later change made in metal alone takes its cells from these lists. A spare is taken into use by disconnecting its inputs from the cluster's tie nets and wiring it to the design; a tie net that loses its last load stays on its tie cell. A cluster offers two scan flops with reset, two inverters, an ``sg13g2_buf_1``, an ``sg13g2_buf_4`` of the clock-tree leaves' kind, two NAND2, NOR2, AND2, OR2, XNOR2, MUX2, AOI21 and OAI21, a hold delay cell ``sg13g2_dlygate4sd3_1`` and two antenna diodes. Every clock leaf of both levels drives its fanout limit of 8, so a new register needs the cluster's ``sg13g2_buf_4`` as a new leaf, and a new register that drives an SRAM data or mask input needs the delay cell. The spare flops are outside every scan chain and every clock net: their clock, data, scan data and scan enable are tied low and their reset high, so a spare flop brought into use joins no chain unless the change links it, and the chain lengths of the Scan section stay as they are.
 
