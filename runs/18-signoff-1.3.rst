@@ -82,8 +82,20 @@ Own checks
 Clean clone
 -----------
 
-``make signoff`` from a clean clone of commit b111148, with an empty build folder and HOME, was started after
-the runs above; its result follows here once it ends.
+``make signoff`` from a clean clone of commit b111148, with an empty build folder and HOME: rc=0 in 6,553 s
+(109 minutes), every own check passing and::
+
+  SIGNOFF PASS ddn_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+  SIGNOFF PASS ddn_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+  SIGNOFF PASS ddn_top_eco: 31 passed; not applicable: lock, rebuilt, faults
+  SIGNOFF PASS ddn_tile_spare: 29 passed; not applicable: lock, macros, rebuilt, levels, faults
+  SIGNOFF PASS ddn_top_spare: 31 passed; not applicable: lock, rebuilt, faults
+  PASS sdc read-back: 0 failures, limit 5 ps     (each of the three read-backs)
+  PASS margins: 7 judged, 0 worse, 0 missing
+
+``lock`` is not applicable outside the checkout. The final DEFs of all five levels and both spare lists are
+byte-identical to those of the runs above. CI from a clean clone of commit 29e50f3 with an empty HOME: 20
+passed, 0 failed in 716 s.
 
 Not checked
 -----------
