@@ -232,14 +232,14 @@ All registers are reset by ``hresetn``, and the reset values are those read in t
      - access
    * - 0x00
      - ``CTRL``
-     - [0] ``IRQ_EN``
+     - [0] ``IRQ_EN``, [1] ``DISCARD_IRQ_EN`` (release 1.4)
      - 0x00000000
      - RW
    * - 0x04
      - ``STATUS``
-     - [0] ``ERROR``, [1] ``BUSY``, [2] ``CONFIG_VALID``
+     - [0] ``ERROR``, [1] ``BUSY``, [2] ``CONFIG_VALID``, [3] ``DISCARD`` (release 1.4)
      - 0x00000002
-     - [0] RW1C, [2:1] RO
+     - [0] and [3] RW1C, [2:1] RO
    * - 0x08
      - ``COMMIT``
      - [0] write 1 to send the whole set
@@ -305,8 +305,21 @@ All registers are reset by ``hresetn``, and the reset values are those read in t
      - a configuration transfer is open or waits to start. It is 1 from the edge that ends the data phase of a ``COMMIT`` write until the set has been staged on the compute side and the handshake has closed, and it is 1 after every release of ``hresetn`` until the defaults have been sent.
    * - [2] ``CONFIG_VALID``
      - the compute side has applied a configuration since its last ``rst_n``
+   * - [3] ``DISCARD``
+     - sticky discard, from release 1.4. It is set by every input pixel that the compute side discards, that is every pixel that ``DISCARDS`` counts, also after ``DISCARDS`` has saturated, and that it reports after the first status update following ``hresetn``. It is cleared by writing 1 to it. A set and a clear at the same edge leave it set. Releases 1.0 to 1.3 read 0 here.
 
-A returned value reaches the registers at most 16 ``hclk`` cycles after it changes in the compute domain, with both clocks at their nominal rates. ``ERROR``, and so ``irq``, follows one cycle later.
+A returned value reaches the registers at most 16 ``hclk`` cycles after it changes in the compute domain, with both clocks at their nominal rates. ``ERROR`` and ``DISCARD``, and so ``irq``, follow one cycle later: each is set at most 17 ``hclk`` cycles after the error or the discard that sets it.
+
+.. list-table:: ``CTRL``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bit
+     - meaning
+   * - [0] ``IRQ_EN``
+     - ``irq`` follows ``STATUS.ERROR``
+   * - [1] ``DISCARD_IRQ_EN``
+     - ``irq`` follows ``STATUS.DISCARD``, from release 1.4. Releases 1.0 to 1.3 ignore writes to it and read 0.
 
 Configuration as software sees it
 ---------------------------------
@@ -324,7 +337,11 @@ After ``hresetn`` the registers read their defaults, and the defaults are sent t
 Interrupt
 ---------
 
-``irq`` is ``STATUS.ERROR`` and ``CTRL.IRQ_EN``, a level that falls at the edge that ends the data phase of the write clearing either bit. ``ERROR`` is set by an error flag carried in each status update, not by a change of ``ERRORS``, so it is set again after ``ERRORS`` has saturated at 255. An error that occurs while ``hresetn`` is low, or just before, can be lost from ``ERROR``, while ``ERRORS`` still counts it.
+``irq`` is (``STATUS.ERROR`` and ``CTRL.IRQ_EN``) or (``STATUS.DISCARD`` and ``CTRL.DISCARD_IRQ_EN``), a level. It falls at the edge that ends the data phase of the write that clears the last of its terms, the status bit or its enable. Releases 1.0 to 1.3 have only the first term.
+
+``ERROR`` is set by an error flag carried in each status update, not by a change of ``ERRORS``, so it is set again after ``ERRORS`` has saturated at 255. ``DISCARD`` is set in the same way by a discard flag, not by a change of ``DISCARDS``, so it is set again after ``DISCARDS`` has saturated at 65535. An error or a discard that occurs while ``hresetn`` is low, or just before, can be lost from ``ERROR`` or ``DISCARD``, while ``ERRORS`` or ``DISCARDS`` still counts it.
+
+Compatibility of release 1.4. Software of release 1.3 that writes 0 to ``CTRL[1]``, as this map asks of bits that no field occupies, sees the same ``irq`` and the same registers, except that ``STATUS[3]`` now reads ``DISCARD``. Software that wrote 1 there, a driver that writes ``CTRL`` = 0xFFFFFFFF for instance, now enables the discard interrupt: the first discard after ``rst_n`` raises ``irq``, and a handler that clears only ``ERROR`` leaves it high.
 
 Input stream
 ============

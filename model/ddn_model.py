@@ -221,7 +221,8 @@ def first_pixel(beat):
     return beat.user and not beat.last
 
 
-def frame_protocol(beats, configs):
+def frame_protocol(beats, configs, discarded=None):
+    # discarded, when given, collects (beat index, state) of every discard, FRAME for a mismatch inside a frame
     state = SYNC
     discards = 0
     errors = 0
@@ -246,6 +247,8 @@ def frame_protocol(beats, configs):
                     position = 0
                 else:
                     discards += 1
+                    if discarded is not None:
+                        discarded.append((index, state))
                     if state == WAIT:
                         errors += 1
                         state = SYNC
@@ -269,6 +272,8 @@ def frame_protocol(beats, configs):
             if first_pixel(beat):
                 continue
             discards += 1
+            if discarded is not None:
+                discarded.append((index, FRAME))
             break
 
     open_frame = None

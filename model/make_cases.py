@@ -550,6 +550,38 @@ def tiny_gate(rng):
     return [config._replace(min_range=value) for config, value in zip(configs, TINY_GATE_RANGES)], beats
 
 
+# discard flag (release 1.4)
+
+def frame_discards(rng):
+    # Each discard is the pixel of a running frame whose markers are wrong, and the next frame's tuser follows it,
+    # so no pixel is discarded while the block looks for a frame start.
+    config = Config(2, 8, 0x0020, model.DEFAULT_TAPS)
+    frames = [raster(*scene_frame(rng, 2, frame + 1, 70 + 25 * frame)) for frame in range(5)]
+    beats = list(frames[0])
+
+    # tlast missing on the last pixel
+    source = frames[1]
+    beats += source[:-1] + [source[-1]._replace(last=False)]
+
+    # tlast at column 37 of row 0
+    source = frames[2]
+    beats += source[:37] + [source[37]._replace(last=True)]
+
+    # tuser and tlast on the last pixel
+    source = frames[3]
+    beats += source[:-1] + [source[-1]._replace(user=True)]
+    beats += frames[4]
+    return [config] * 5, beats
+
+
+def short_frames(rng):
+    # frames cut by the next frame's tuser at (0, 100) and at (1, 0): errors without a discard
+    config = Config(2, 8, 0x0020, ASYMMETRIC_TAPS)
+    frames = [raster(*scene_frame(rng, 2, frame + 1, 110 + 20 * frame)) for frame in range(4)]
+    beats = frames[0][:100] + frames[1] + frames[2][:256] + frames[3]
+    return [config] * 4, beats
+
+
 # name, generator, seed
 CASE_LIST = [
     ("workload", workload, 1),
@@ -576,26 +608,36 @@ ECO_CASE_LIST = [
     ("tiny_gate", tiny_gate, 10),
 ]
 
+# release 1.4 adds these with the discard interrupt patch
+DISCARD_CASE_LIST = [
+    ("frame_discards", frame_discards, 16),
+    ("short_frames", short_frames, 17),
+]
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Ophicleide-DDN test cases.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--out", default=str(model.CASES), help="case directory")
     parser.add_argument("--candidates", type=int, default=None, help="candidates per pixel (default from ddn_pkg)")
-    parser.add_argument("--eco", action="store_true", help="write the release 1.2 cases instead of those of 1.1")
+    release = parser.add_mutually_exclusive_group()
+    release.add_argument("--eco", action="store_true", help="write the release 1.2 cases instead of those of 1.1")
+    release.add_argument("--discard", action="store_true", help="write the release 1.4 cases instead of those of 1.1")
     arguments = parser.parse_args(argv)
 
     default_candidates = arguments.candidates or model.package_candidates()
-    known = [entry[0] for entry in CASE_LIST + ECO_CASE_LIST]
+    every_case = CASE_LIST + ECO_CASE_LIST + DISCARD_CASE_LIST
+    known = [entry[0] for entry in every_case]
     unknown = [name for name in arguments.names if name not in known]
     if unknown:
         parser.error(f"unknown case {' '.join(unknown)}, known: {' '.join(known)}")
 
-    # named cases come from either list; without names, one whole list
-    for name, generate, seed in CASE_LIST + ECO_CASE_LIST:
+    # named cases come from any list; without names, one whole list
+    selected = DISCARD_CASE_LIST if arguments.discard else ECO_CASE_LIST if arguments.eco else CASE_LIST
+    for name, generate, seed in every_case:
         if arguments.names and name not in arguments.names:
             continue
-        if not arguments.names and ((name, generate, seed) in ECO_CASE_LIST) != arguments.eco:
+        if not arguments.names and (name, generate, seed) not in selected:
             continue
         candidates = model.CASE_CANDIDATES.get(name, default_candidates)
         rng = np.random.default_rng(seed)

@@ -233,6 +233,19 @@ def test_discards_in_sync_and_after_a_frame():
     assert (words(result) == VALID | 1200).all()
 
 
+def test_discards_name_their_state():
+    junk = [Beat(word((3, 100)), False, index == 4) for index in range(10)]
+    good = frame_beats(1, {}, fill=word((5, 300)))
+    late = good[:-1] + [good[-1]._replace(last=False)]
+    beats = junk + good + junk[:5] + late + good
+    discarded = []
+    frames, discards, errors, open_frame = model.frame_protocol(beats, [Config(1)] * 3, discarded)
+    assert discards == len(discarded) == 16
+    states = [state for index, state in discarded]
+    assert states == [model.SYNC] * 10 + [model.WAIT] + [model.SYNC] * 4 + [model.FRAME]
+    assert discarded[-1][0] == 10 + 256 + 5 + 255
+
+
 def test_pixel_with_tuser_and_tlast_never_starts_a_frame():
     both = Beat(word((5, 300)), True, True)
     good = frame_beats(1, {}, fill=word((5, 300)))
@@ -517,3 +530,53 @@ def test_gate_case_boundaries(eco_cases):
             assert ((depth == edge - 1) & (valid == 0)).sum() > 0
             assert ((depth == edge) & (valid == 1)).sum() > 0
         assert not (valid & (depth < edge)).any()
+
+
+# release 1.4 cases, which the discard interrupt patch adds after those of release 1.2
+
+DISCARD_PATCH = model.REPOSITORY / "eco" / "discard_irq" / "cases.patch"
+
+
+@pytest.fixture(scope="module")
+def discard_cases(tmp_path_factory):
+    root = tmp_path_factory.mktemp("discard")
+    shutil.copytree(model.CASES, root / "tests" / "cases")
+    for path in (ECO_PATCH, DISCARD_PATCH):
+        with open(path) as patch:
+            subprocess.run(["patch", "-s", "-p1", "-d", str(root), "--no-backup-if-mismatch", "-r", "-"], stdin=patch,
+                           check=True)
+    return root / "tests" / "cases"
+
+
+def test_discard_cases_are_the_generator_s(eco_cases, discard_cases, tmp_path):
+    assert make_cases.main(["--discard", "--out", str(tmp_path)]) == 0
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert len(written) == 4 * len(make_cases.DISCARD_CASE_LIST)
+    match, mismatch, errors = filecmp.cmpfiles(discard_cases, tmp_path, written, shallow=False)
+    assert (mismatch, errors) == ([], [])
+
+    # the patch adds files and changes the folder's README, never a case of release 1.1 or 1.2
+    for path in eco_cases.iterdir():
+        if path.name != "README.rst":
+            assert filecmp.cmp(path, discard_cases / path.name, shallow=False)
+    added = {path.name for path in discard_cases.iterdir()} - {path.name for path in eco_cases.iterdir()}
+    assert added == set(written)
+
+
+@pytest.mark.parametrize("name", ["frame_discards", "short_frames"])
+def test_discard_case_files_match_the_model(discard_cases, name):
+    assert model.main([name, "--cases", str(discard_cases)]) == 0
+
+
+def test_frame_discards_come_from_mismatches_in_running_frames(discard_cases):
+    configs, beats, expected, summary = model.read_case("frame_discards", discard_cases)
+    discarded = []
+    model.frame_protocol(beats, configs, discarded)
+    assert len(discarded) == summary[3] == summary[4] == 3
+    assert all(state == model.FRAME for index, state in discarded)
+    assert all(model.first_pixel(beats[index + 1]) for index, state in discarded)
+
+
+def test_short_frames_have_errors_without_a_discard(discard_cases):
+    configs, beats, expected, summary = model.read_case("short_frames", discard_cases)
+    assert summary[3:] == [0, 2]
