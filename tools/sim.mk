@@ -55,8 +55,15 @@ eco-inside-check: private INSIDE_TB = $(ECO_SRC)/tb
 eco-inside-check: private INSIDE_ARGS += +cases=$(ECO_SRC)/tests/cases
 eco-inside-check: $(ECO_SRC)/patched.sha1
 
-.PHONY: inside-check eco-inside-check
-inside-check eco-inside-check:
+# release 1.4 in the same way, on the patches of both releases
+metal-inside-check: private INSIDE_DIR = $(DISCARD)/inside
+metal-inside-check: private INSIDE_RTL = $(addprefix $(DISCARD_SRC)/,$(RTL_TOP))
+metal-inside-check: private INSIDE_TB = $(DISCARD_SRC)/tb
+metal-inside-check: private INSIDE_ARGS += +cases=$(DISCARD_SRC)/tests/cases
+metal-inside-check: $(DISCARD_SRC)/patched.sha1
+
+.PHONY: inside-check eco-inside-check metal-inside-check
+inside-check eco-inside-check metal-inside-check:
 	mkdir -p $(INSIDE_DIR)
 	while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
