@@ -18,4 +18,39 @@ foreach pattern $::env(REMOVE_PORTS) {
     }
   }
 }
+# Unused spare cells (REMOVE_UNUSED, a name pattern), whose outputs are on no net, take no part in the
+# function and are left out, so that their registers need no partner.
+if { [info exists ::env(REMOVE_UNUSED)] } {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if { ![string match $::env(REMOVE_UNUSED) [$inst getName]] } {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" } {
+        set used 1
+      }
+    }
+    if { !$used } {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "netlist: $removed unused cells left out"
+}
+# spare flops that took a register of the patch carry its name, as the reference does (RENAME_FILE,
+# lines of 'instance name')
+if { [info exists ::env(RENAME_FILE)] } {
+  set file [open $::env(RENAME_FILE)]
+  foreach line [split [read $file] \n] {
+    if { [llength $line] == 2 } {
+      set inst [$block findInst [lindex $line 0]]
+      if { $inst eq "NULL" || ![$inst rename [lindex $line 1]] } {
+        error "netlist: cannot give [lindex $line 0] the name [lindex $line 1]"
+      }
+    }
+  }
+  close $file
+}
 write_verilog $::env(VERILOG_FILE)
