@@ -150,3 +150,21 @@ $(METAL)/used_spares.txt $(METAL)/changed_nets.txt: $(METAL)/1_bind.odb
 
 .PHONY: metal-final
 metal-final: $(METAL)/6_final.odb $(METAL)/ddn_top.gds $(METAL)/scan_chains.txt
+
+# Pictures of the 1.4 top with the used spares painted over the placed cells, the whole die and the
+# region of the register block, as the spare pictures of release 1.3 are made.
+METAL_ZOOM := 850 2230 1250 2680
+$(METAL)/top_used.png $(METAL)/top_used_zoom.png &: $(METAL)/6_final.def $(METAL)/used_spares.txt flow/metal/image.tcl \
+    scripts/spare/overlay.py
+	for view in top_used top_used_zoom; do \
+	  area=; [ $$view = top_used_zoom ] && area="$(METAL_ZOOM)"; \
+	  env LEF_FILES="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(SPARE_TOP_LEFS)" DEF_FILE=$< IMAGE_FILE=$(METAL)/$$view.png \
+	    USED_SPARES=$(METAL)/used_spares.txt QT_QPA_PLATFORM=offscreen $${area:+IMAGE_AREA="$$area"} \
+	    openroad -exit -no_init -no_splash -threads $(THREADS) flow/metal/image.tcl > $(METAL)/image_$$view.log 2>&1 || exit 1; \
+	  grow=3; [ $$view = top_used_zoom ] && grow=1; \
+	  $(PYTHON_EXE) scripts/spare/overlay.py --grow $$grow $(METAL)/$${view}_layout.png $(METAL)/$${view}_alone.png \
+	    $(METAL)/$${view}_empty.png $(METAL)/$$view.png || exit 1; \
+	done
+
+.PHONY: metal-pictures
+metal-pictures: $(METAL)/top_used.png $(METAL)/top_used_zoom.png
