@@ -53,6 +53,20 @@ ddn_top_eco,setup_slack_ns,0.761839
 ddn_top_eco,synth_cells,15743
 ddn_top_eco,timed_endpoints,31953
 ddn_top_eco,wire_length_um,5.59385e+06
+ddn_top_metal,bench_frame_cycles,49152
+ddn_top_metal,cell_area_um2,647989
+ddn_top_metal,core_area_um2,8.03328e+06
+ddn_top_metal,die_area_um2,8.1562e+06
+ddn_top_metal,excepted_endpoints,1996
+ddn_top_metal,exceptions,6
+ddn_top_metal,hold_slack_ns,0.055807
+ddn_top_metal,max_delays_ns,47.5
+ddn_top_metal,period_ns,7.5
+ddn_top_metal,power_mw,178.471
+ddn_top_metal,setup_slack_ns,0.488418
+ddn_top_metal,synth_cells,15745
+ddn_top_metal,timed_endpoints,31983
+ddn_top_metal,wire_length_um,5.63557e+06
 ddn_top_spare,bench_frame_cycles,49152
 ddn_top_spare,cell_area_um2,647989
 ddn_top_spare,core_area_um2,8.03328e+06
