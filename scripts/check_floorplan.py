@@ -14,7 +14,8 @@ prints OPEN instead, and a listed key under which nothing fails is a failure.
 The utilization of the tile must lie within 2 points of 58%. At the top,
 each mirrored SRAM faces an upright one above it across a channel, and an
 upright SRAM without a partner stands only at the foot of its column, where
-its pins face the port band.
+its pins face the port band. Spare flops stand on no chain, except those that
+a change uses, named by --used (its list of used spares), which must.
 
 The abstract level compares a block's LEF with its final DEF and GDS: SIZE
 against the die, the OVERLAP obstruction against the DEF's outline and the
@@ -526,7 +527,7 @@ def check_layers(report, level, design, lef, config):
                     config["MAX_ROUTING_LAYER"])
 
 
-def check_chains(report, design, lef):
+def check_chains(report, design, lef, used=None):
     nets = design["nets"]
     components = design["components"]
     driver, net_of = {}, {}
@@ -609,8 +610,11 @@ def check_chains(report, design, lef):
             wrong.append(f"{port} mixes clocks {', '.join(sorted(str(c) for c in clocks))}")
     # spare flops stay off the chains until a change links them
     spares = {flop for flop in flops if flop.startswith("spare_")}
-    if spares & seen:
-        wrong.append(f"{len(spares & seen)} spare flops on a chain")
+    linked = spares & set(used or ())
+    if (spares - linked) & seen:
+        wrong.append(f"{len((spares - linked) & seen)} spare flops on a chain")
+    if linked - seen:
+        wrong.append(f"{len(linked - seen)} used spare flops on no chain ({', '.join(sorted(linked - seen)[:3])})")
     missing = len(flops) - len(seen | spares)
     if missing:
         wrong.append(f"{missing} scan flops on no chain")
@@ -618,7 +622,8 @@ def check_chains(report, design, lef):
         wrong.append(f"{len(plain)} flops without scan")
     report.item("scan_chains", not wrong, f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops"
                 f" on {', '.join(sorted(str(root) for root in roots))}"
-                + (f", {len(spares)} spare flops on none" if spares else "")
+                + (f", {len(linked)} used spare flops on chains" if used is not None else "")
+                + (f", {len(spares - linked)} spare flops on none" if spares else "")
                 + ("; " + ", ".join(wrong[:6]) if wrong else ""))
 
 
@@ -761,7 +766,7 @@ def check_abstract(def_path, lef_path, gds_path, pending=()):
     return report
 
 
-def check(level, def_path, lef_paths, config_paths, pending=(), final=False):
+def check(level, def_path, lef_paths, config_paths, pending=(), final=False, used=None):
     lef = read_lef(lef_paths)
     design = read_def(def_path)
     config = settings(config_paths)
@@ -778,7 +783,7 @@ def check(level, def_path, lef_paths, config_paths, pending=(), final=False):
         check_tile_channels(report, macros, lef)
     check_supplies(report, design, lef)
     check_layers(report, level, design, lef, config)
-    check_chains(report, design, lef)
+    check_chains(report, design, lef, used)
     report.close()
     return report
 
@@ -1013,6 +1018,8 @@ def main():
     parser.add_argument("--gds", metavar="BLOCK.gds")
     parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--final", action="store_true", help="a routed DEF: report the tile's utilization only")
+    parser.add_argument("--used", metavar="FILE", help="spares that a change uses (name master function), "
+                        "whose flops must stand on a chain")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -1034,7 +1041,11 @@ def main():
     if missing:
         print(f"FAIL floorplan of {args.level}: no file {', '.join(missing)}")
         return 1
-    report = check(args.level, args.def_path, lefs, args.config, read_pending(args.pending), args.final)
+    used = None
+    if args.used:
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle.read().splitlines()[1:] if line.strip()}
+    report = check(args.level, args.def_path, lefs, args.config, read_pending(args.pending), args.final, used)
     verdict = "FAIL" if report.failed else "OPEN" if report.open else "PASS"
     print(f"{verdict} floorplan of {args.level}: {len(report.failed)} checks failed, {len(report.open)} pending")
     return 1 if report.failed else 0

@@ -77,6 +77,23 @@ def read_mix(path):
     return mix
 
 
+def read_used(path):
+    # instance, master and function of each spare that a change has put to use
+    used = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split() != ['name', 'master', 'function']:
+        sys.exit(f'spare check: {path} does not begin with the line "name master function"')
+    for line in lines[1:]:
+        fields = line.split(None, 2)
+        if not fields:
+            continue
+        if len(fields) < 3 or fields[0] in used:
+            sys.exit(f'spare check: cannot read {path}: {line.strip()}')
+        used[fields[0]] = (fields[1], fields[2].strip())
+    return used
+
+
 def parse_pins(fields, start):
     # ( inst pin ) groups up to the first attribute or the end of the entry
     pins = []
@@ -219,6 +236,8 @@ def check(args):
             sys.exit(f'spare check: {args.cluster} ties {" ".join(sorted(high - inputs))} of {master}, '
                      f'which are not inputs')
 
+    used = read_used(args.used) if args.used else {}
+
     units, components, nets, errors = read_def(args.def_file)
     if errors:
         for error in errors[:SHOWN]:
@@ -289,6 +308,21 @@ def check(args):
             elif masters[master] != count:
                 report(cluster, f'cluster: {cluster} has {masters[master]} {kind}, the mix has {count}')
 
+    # used spares keep every input connected, and at least one leaves its tie net
+    for name, (master, function) in sorted(used.items()):
+        if name not in spares:
+            findings.append(f'used: {name} ({function}) is no spare cell of the DEF')
+            continue
+        cluster = CELL_NAME.match(name).group(1)
+        incomplete.add(cluster)
+        if components[name].master != master:
+            findings.append(f'used: {name} is {components[name].master}, the list says {master}')
+        inputs = [pin for pin, (direction, use) in macros[components[name].master].pins.items()
+                  if direction == 'INPUT' and use not in ('POWER', 'GROUND')]
+        connected = spare_pins.get(name, {})
+        if not any(TIE_NET.match(net) is None for pin in inputs for net in connected.get(pin, [])):
+            findings.append(f'used: {name} ({function}) is listed, yet every input is on a tie net or open')
+
     # spare pins
     for name in spares:
         cluster = CELL_NAME.match(name).group(1)
@@ -302,14 +336,17 @@ def check(args):
                 continue
             on = connected.get(pin, [])
             if direction != 'INPUT':
-                for net in on:
-                    findings.append(f'output: {name} {pin} is on net {net}')
+                if name not in used:
+                    for net in on:
+                        findings.append(f'output: {name} {pin} is on net {net}')
                 continue
             level = 'high' if pin in expected[master][1] else 'low'
             if not on:
                 report(cluster, f'input: {name} {pin} is not connected')
             elif len(on) > 1:
                 report(cluster, f'input: {name} {pin} is on {len(on)} nets ({" ".join(on)})')
+            if name in used:
+                continue
             for net in on:
                 tie = TIE_NET.match(net)
                 if tie and tie.group(1) == cluster:
@@ -321,7 +358,8 @@ def check(args):
                 else:
                     report(cluster, f'functional: {name} {pin} is on net {net}, not a tie net of {cluster}')
 
-    # tie cells
+    # tie cells; a change may leave one with no load, and it stays in place
+    idle = []
     for name in ties:
         cluster = CELL_NAME.match(name).group(1)
         master = components[name].master
@@ -333,7 +371,9 @@ def check(args):
             if pin != output:
                 report(cluster, f'tie: {name} {pin} is on net {on[0]}')
         on = connected.get(output, [])
-        if not on:
+        if not on and args.used:
+            idle.append(name)
+        elif not on:
             report(cluster, f'tie: {name} {output} is not connected')
         for net in on:
             tie = TIE_NET.match(net)
@@ -371,6 +411,7 @@ def check(args):
                    for name in names if sized(components[name].master))
 
     complete = sorted(set(clusters) - incomplete, key=cluster_key)
+    notes = []
     functional = []
     for name, component in components.items():
         if (not sized(component.master) or not macros[component.master].cls.startswith('CORE')
@@ -380,6 +421,10 @@ def check(args):
     print(f'spare check: {len(clusters)} clusters ({len(complete)} complete), {len(spares)} spare cells, '
           f'{len(ties)} tie cells, {area(spares) + area(ties):.1f} um2 '
           f'(spares {area(spares):.1f}, ties {area(ties):.1f})')
+    if args.used:
+        touched = {CELL_NAME.match(name).group(1) for name in used if name in spares}
+        print(f'spare check: {len(used)} spares used in {len(touched)} clusters, {len(complete)} of {len(clusters)} '
+              f'clusters complete, {len(idle)} tie cells left without a load')
 
     if functional and complete and not unsized:
         cell_centres = np.array([centre(components[name], macros[components[name].master], units)
@@ -395,13 +440,14 @@ def check(args):
             which[closer] = index
         order = np.argsort(-nearest)
         far = [index for index in order if nearest[index] > args.distance]
+        beyond = notes if args.used else findings
         for index in far[:SHOWN]:
             x, y = cell_centres[index]
-            findings.append(f'distance: {functional[index]} ({components[functional[index]].master}) at '
-                            f'({x:.2f}, {y:.2f}) is {nearest[index]:.2f} um from {complete[which[index]]}, '
-                            f'the nearest complete cluster')
+            beyond.append(f'distance: {functional[index]} ({components[functional[index]].master}) at '
+                          f'({x:.2f}, {y:.2f}) is {nearest[index]:.2f} um from {complete[which[index]]}, '
+                          f'the nearest complete cluster')
         if len(far) > SHOWN:
-            findings.append(f'distance: {len(far) - SHOWN} more cells are farther than {args.distance:g} um')
+            beyond.append(f'distance: {len(far) - SHOWN} more cells are farther than {args.distance:g} um')
         farthest = order[0]
         print(f'spare check: {len(functional)} functional cells, the farthest is {functional[farthest]} at '
               f'{nearest[farthest]:.2f} um from {complete[which[farthest]]} (limit {args.distance:g} um)')
@@ -412,14 +458,17 @@ def check(args):
 
     if args.list:
         with open(args.list, 'w') as out:
-            out.write('name master cluster x y orient\n')
+            out.write('name master cluster x y orient' + (' function' if args.used else '') + '\n')
             for name in sorted(spares + ties, key=lambda name: (cluster_key(CELL_NAME.match(name).group(1)), name)):
                 component = components[name]
                 x = f'{component.x / units:.3f}' if component.x is not None else '-'
                 y = f'{component.y / units:.3f}' if component.y is not None else '-'
+                function = f' {used[name][1] if name in used else "-"}' if args.used else ''
                 out.write(f'{name} {component.master} {CELL_NAME.match(name).group(1)} {x} {y} '
-                          f'{component.orient or "-"}\n')
+                          f'{component.orient or "-"}{function}\n')
 
+    for note in notes:
+        print(f'{note} (not judged)')
     for finding in findings:
         print(finding)
     if findings:
@@ -490,6 +539,8 @@ def main():
     parser.add_argument('--cluster')
     parser.add_argument('--distance', type=float)
     parser.add_argument('--list')
+    parser.add_argument('--used', metavar='FILE', help='spares that a change uses (name master function): '
+                        'exempt from the tie rules, each with an input off its tie net, distance not judged')
     parser.add_argument('--remove', nargs=2, metavar=('CLUSTER', 'OUT'),
                         help='write a copy of the DEF without one cluster and stop')
     args = parser.parse_args()

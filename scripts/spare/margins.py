@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """usage: margins.py [--signoff LEVEL BEFORE AFTER CLOCK...]... [--run-on SIGNOFF FILE]...
                   [--clock-log LEVEL CORNER BEFORE AFTER]... [--hold-log LABEL BEFORE AFTER]...
-                  [--at-least FIGURE NS]... [--at-most FIGURE NS]...
+                  [--path-log LEVEL CORNER BEFORE AFTER]... [--at-least FIGURE NS]... [--at-most FIGURE NS]...
+                  [--steady PATTERN...]
 
 Puts the figures of a level before and after a change side by side: worst setup and hold of each clock's
 path group in sign-off's functional timing reports at the slow and fast corners, sign-off's clock skew,
@@ -11,9 +12,15 @@ named by --at-least or --at-most is worse after the change, by a picosecond or m
 than its own figure before the change. The change is shown in picoseconds, unrounded. --run-on fails unless the sign-off report in
 SIGNOFF lists FILE among its inputs with the file's present SHA-256, so that a report left from an
 earlier layout is not read as this one's.
+
+--path-log reads scripts/metal/margins.tcl, which sets the paths through a change's nets apart: its
+figures join the table, and each changed net's worst setup and hold are listed below it, where they
+fail only when a slack after the change is not positive. A figure matched by a --steady pattern fails
+when it moves by a picosecond or more either way.
 """
 
 import argparse
+import fnmatch
 import glob
 import hashlib
 import json
@@ -29,6 +36,9 @@ CLOCK_PINS = re.compile(r"^clock (\S+): (\S+) earliest (\S+), latest (\S+)$", re
 EXCHANGE = re.compile(r"^clock (\S+): \d+ exchange registers within (\S+) ns$", re.M)
 HOLD = re.compile(r"^hold \S+: .*worst slack (\S+) ns$", re.M)
 HOLD_PATH = re.compile(r"^hold \S+: from (\S+) to (\S+)$", re.M)
+PATH_FIGURE = re.compile(r"^margins (\S+): (.+) (setup|hold) (\S+) ns from (\S+) to (\S+)$", re.M)
+PATH_SUMMARY = re.compile(r"^margins (\S+): \d+ changed nets, ", re.M)
+CHANGED = re.compile(r"^changed (\S+): (\S+) (setup|hold) (?:(\S+) ns from (\S+) to (\S+)|no path)$", re.M)
 REPORT_FIGURES = (("skew sign-off", "clock_skew_ns", "ns"), ("IR drop", "ir_drop_pct", "%"),
                   ("IR drop", "ir_drop_mv", "mV"), ("power", "power_mw", "mW"))
 
@@ -135,6 +145,20 @@ def add_hold_log(table, label, side, path):
     table.add(label, "ns", side, float(slack[-1]), f"{route[-1][0]} to {route[-1][1]}" if route else "?")
 
 
+def add_path_log(table, changed, level, corner, side, path):
+    text = read(path) or ""
+    if corner not in PATH_SUMMARY.findall(text):
+        table.miss(f"{level} paths {corner}", f"{path} did not run to its end")
+    for log_corner, name, kind, slack, start, end in PATH_FIGURE.findall(text):
+        if log_corner == corner:
+            table.add(f"{level} {name} {kind} {corner}", "ns", side, float(slack), f"{start} to {end}")
+    for log_corner, net, kind, slack, start, end in CHANGED.findall(text):
+        if log_corner == corner:
+            row = changed.setdefault(f"{level} {net} {kind} {corner}", {})
+            if slack:
+                row[side] = (float(slack), f"{start} to {end}")
+
+
 def check_run(table, folder, path):
     text = read(os.path.join(folder, "report.json"))
     inputs = json.loads(text).get("inputs", {}) if text else {}
@@ -166,8 +190,11 @@ def main():
     parser.add_argument("--clock-log", nargs=4, action="append", default=[],
                         metavar=("LEVEL", "CORNER", "BEFORE", "AFTER"))
     parser.add_argument("--hold-log", nargs=3, action="append", default=[], metavar=("LABEL", "BEFORE", "AFTER"))
+    parser.add_argument("--path-log", nargs=4, action="append", default=[],
+                        metavar=("LEVEL", "CORNER", "BEFORE", "AFTER"))
     parser.add_argument("--at-least", nargs=2, action="append", default=[], metavar=("FIGURE", "NS"))
     parser.add_argument("--at-most", nargs=2, action="append", default=[], metavar=("FIGURE", "NS"))
+    parser.add_argument("--steady", nargs="+", action="extend", default=[], metavar="PATTERN")
     args = parser.parse_args()
 
     table = Table()
@@ -185,12 +212,20 @@ def main():
     for label, before, after in args.hold_log:
         add_hold_log(table, label, "before", before)
         add_hold_log(table, label, "after", after)
+    changed = {}
+    for level, corner, before, after in args.path_log:
+        add_path_log(table, changed, level, corner, "before", before)
+        add_path_log(table, changed, level, corner, "after", after)
 
     margins = {name: (">=", float(value)) for name, value in args.at_least}
     margins.update({name: ("<=", float(value)) for name, value in args.at_most})
     for name in margins:
         if name not in table.rows and name not in table.missing:
             table.miss(name, "no such figure")
+    steady = {name for pattern in args.steady for name in fnmatch.filter(table.rows, pattern)}
+    for pattern in args.steady:
+        if not fnmatch.filter(table.rows, pattern):
+            table.miss(pattern, "no figure matches")
 
     levels = list(dict.fromkeys(name.split()[0] for name in table.rows))
     rows = sorted(table.rows.items(), key=lambda item: levels.index(item[0].split()[0]))
@@ -220,18 +255,43 @@ def main():
                 if spent:
                     worse.append(f"{name} {measured:.4f} {row['unit']} after, margin {margin}, "
                                  f"before {row.get('before', float('nan')):.4f}, from {row['after_detail'] or '?'}")
+        if name in steady and "before" in row and "after" in row:
+            moved = Decimal(str(row["after"])) - Decimal(str(row["before"]))
+            if abs(moved) >= Decimal(str(TOLERANCE)):
+                worse.append(f"{name} moved {float(1000 * moved):+.1f} ps, {row['before']:.4f} before and "
+                             f"{row['after']:.4f} {row['unit']} after, from {row['after_detail'] or '?'}")
+            if not margin:
+                margin = "steady"
         print(f"{name:32} {shown['before']:>16} {shown['after']:>16} {change:>10} {margin:>9}")
-        if name in margins and row.get("after_detail"):
+        if (name in margins or name in steady) and row.get("after_detail"):
             print(f"  after: {row['after_detail']}")
+
+    # paths through the changed nets, which may move but must keep a positive slack
+    failing = []
+    if args.path_log:
+        print(f"\n{'through a changed net':32} {'before':>16} {'after':>16}")
+    for name, row in changed.items():
+        shown = {side: f"{row[side][0]:.4f}" if side in row else "-" for side in ("before", "after")}
+        print(f"{name:32} {shown['before']:>16} {shown['after']:>16}")
+        for side in ("before", "after"):
+            if side in row:
+                print(f"  {side}: {row[side][1]}")
+        if "after" in row and row["after"][0] <= 0:
+            failing.append(f"{name} {row['after'][0]:.4f} ns after, from {row['after'][1]}")
 
     missing = [f"{name}: {reason}" for name, reason in table.missing.items()]
     for failure in missing:
         print(f"FAIL {failure}")
     for failure in worse:
         print(f"FAIL {failure}")
-    verdict = "FAIL" if missing or worse else "PASS"
-    print(f"{verdict} margins: {len(margins)} judged, {len(worse)} worse, {len(missing)} missing")
-    return 1 if missing or worse else 0
+    for failure in failing:
+        print(f"FAIL {failure}")
+    verdict = "FAIL" if missing or worse or failing else "PASS"
+    summary = f"{verdict} margins: {len(margins)} judged, {len(worse)} worse, {len(missing)} missing"
+    if args.path_log or args.steady:
+        summary += f", {len(steady)} steady, {len(changed)} through changed nets, {len(failing)} not positive"
+    print(summary)
+    return 1 if missing or worse or failing else 0
 
 
 if __name__ == "__main__":
