@@ -55,12 +55,14 @@ top-floorplan-check: top-final
 	$(PYTHON_EXE) scripts/check_floorplan.py top $(BUILD)/top/6_final.def --config flow/top/config.mk
 
 # Every level from RTL to GDS, release 1.2's ECO on the routed top, release 1.3's spare cells on the
-# routed tile and ECO top, the project's own checks, then the sign-off of the tile, of the 1.1 top, of
-# the ECO top and of the two spare levels, each with its hand-off constraints read back against it.
+# routed tile and ECO top, release 1.4's metal-only change on the 1.3 top, the project's own checks,
+# then the sign-off of the tile, of the 1.1 top, of the ECO top, of the two spare levels and of the
+# metal-only top, each with its hand-off constraints read back against it.
 # The constraints select their mode from DDN_MODE (func or shift), as the sign-off configurations set it.
 signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test \
     top-floorplan-check top-antenna-strict antenna-self-test inside-check eco-checks eco-inside-check \
-    spare-final spare-check spare-check-failing spare-checks
+    spare-final spare-check spare-check-failing spare-checks \
+    metal-final metal-pictures metal-inside-check metal-checks metal-antenna-strict
 	signoff run signoff/ddn_tile.toml
 	signoff run signoff/ddn_top.toml
 	$(MAKE) handoff-sdc-check
@@ -69,6 +71,8 @@ signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check
 	signoff run signoff/ddn_tile_spare.toml
 	signoff run signoff/ddn_top_spare.toml
 	$(MAKE) spare-handoff-sdc-check spare-margins
+	signoff run signoff/ddn_top_metal.toml
+	$(MAKE) metal-handoff-sdc-check metal-margins
 
 # The spare check of each 1.3 level, which also lists every spare for later metal changes, and the
 # check seen to fail on a copy of the tile with one cluster taken out.
