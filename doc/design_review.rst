@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, and J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, and M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -250,3 +250,28 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - The ``cells`` ceiling is judged on the synthesized netlist, which spares do not change. Placed counts with and without spares are given beside it.
      - the specification's cell table and the README's cell rows (runs/18)
+   * - M1
+     - Release 1.3 placed spares only where their tied inputs were clear of held Metal1 and Metal2 wiring, and never checked their outputs. A nearest spare whose output lies under a held wire cannot be routed, as release 1.2's held-net trial left 104 pins without access.
+     - medium
+     - A spare is bound only where every pin, the output included, has a clear via landing under the held wiring (the tie nets of its own inputs aside, since they are rerouted). Where the router still finds a pin without access, that spare is barred and the patch bound again to the next spare of its kind.
+     - ``flow/metal/bind.tcl`` (spares passed over in ``build/metal/bind.txt``), the route stage's barring rounds, sign-off's routing check (runs/19, runs/20)
+   * - M2
+     - A metal-only change can add no repair buffer, and reset, scan-enable and data taps join nets that placement repair built to 8 loads. An X1 spare driving about 1.5 mm of top wire reaches the 0.3 pF limit at slow.
+     - medium
+     - Every boundary signal of the patch names the branches that carry it, and a tap takes the nearest branch below the fanout of 8. The specification lists every existing net that gains or loses a load, with fanout, capacitance and slew before and after at slow, and the limits of every changed net are judged at every corner before the final steps.
+     - ``make metal-prechecks`` (``scripts/metal/prechecks.py``), sign-off's electrical checks (runs/19, runs/20)
+   * - M3
+     - A spare leaf buffer on the nearest parent, whatever its depth, clocked release 1.2's first new flops 1.0 ns early (hold -0.266 ns), which would take the skew of 0.695 ns past 0.8 ns, and the guard exempted only paths.
+     - medium
+     - A new register joins the leaf of a flop of its clock within 150 um that has a load to spare, and the binding prefers spare flops that have one. Otherwise a spare ``sg13g2_buf_4`` becomes a new leaf on a tree net of the same clock at the depth of the neighbour leaf's parent, chosen by trying each one with placement estimates, and the insertion of every sink below a changed clock net and each clock's range are compared at every corner before the final steps. ``clk``'s range is judged; ``hclk``'s is reported.
+     - ``make metal-prechecks``, ``metal-clock-check``, ``metal-margins`` (runs/19, runs/20)
+   * - M4
+     - Used spares keep their names, so the new snapshot bit is a ``spare_*`` register, and the crossing from it into the fabric side's event bit is on no list.
+     - low
+     - The spare that takes ``config_sync.snapshot[26]`` joins the snapshot's qualified crossing entry in ``signoff/ddn_top_metal.toml``, with its function in a comment.
+     - sign-off's crossings check on the 1.4 top (runs/20)
+   * - M5
+     - Compatibility holds only for software that writes 0 to unoccupied bits. A release 1.3 driver that writes ``CTRL`` = 0xFFFFFFFF now sets ``DISCARD_IRQ_EN``, the first discard after ``rst_n`` raises ``irq``, and a handler that clears only ``ERROR`` leaves it high.
+     - low
+     - The interface specification and the integration notes state the condition, and the bench runs that driver.
+     - run ``protocol`` of the patched testbench (a ``CTRL`` = 0xFFFFFFFF driver, ``irq`` high after clearing ``ERROR`` alone, low after clearing ``DISCARD``) (runs/20)

@@ -20,6 +20,13 @@ Release 1.3 adds spare cells to both levels and changes nothing of the function,
 
 A later change made in metal alone takes its cells from these lists. A spare is taken into use by disconnecting its inputs from the cluster's tie nets and wiring it to the design; a tie net that loses its last load stays on its tie cell. A cluster offers two scan flops with reset, two inverters, an ``sg13g2_buf_1``, an ``sg13g2_buf_4`` of the clock-tree leaves' kind, two NAND2, NOR2, AND2, OR2, XNOR2, MUX2, AOI21 and OAI21, a hold delay cell ``sg13g2_dlygate4sd3_1`` and two antenna diodes. Every clock leaf of both levels drives its fanout limit of 8, so a new register needs the cluster's ``sg13g2_buf_4`` as a new leaf, and a new register that drives an SRAM data or mask input needs the delay cell. The spare flops are outside every scan chain and every clock net: their clock, data, scan data and scan enable are tied low and their reset high, so a spare flop brought into use joins no chain unless the change links it, and the chain lengths of the Scan section stay as they are.
 
+Release 1.4
+===========
+
+Release 1.4 adds ``STATUS.DISCARD`` and ``CTRL.DISCARD_IRQ_EN``, and ``irq`` gains the term ``DISCARD`` and ``DISCARD_IRQ_EN`` (see the Ophicleide-DDN interface specification, Registers and Interrupt). Software of release 1.3 that writes 0 to ``CTRL[1]``, as the register map asks of bits that no field occupies, sees the same ``irq`` and the same registers, except that ``STATUS[3]`` now reads the flag. A driver that writes ones there, ``CTRL`` = 0xFFFFFFFF for instance, enables the discard interrupt: the first discarded pixel after ``rst_n`` raises ``irq``, and a handler that clears only ``ERROR`` leaves ``irq`` high until it also writes 1 to ``STATUS[3]``. Such a driver must be changed before it runs on 1.4.
+
+Release 1.4 is made in the metal layers alone from spare cells of the 1.3 top (see the Ophicleide-DDN specification, Discard interrupt of release 1.4). Every cell, fill cell included, stands where it stood in 1.3 with its master, and the outline, pins, power grid, TopMetal1 and TopMetal2 are unchanged, so an SoC floorplan built for 1.3 takes 1.4 as it stands, and only the masks named below change. The tile and its views are those of 1.3. ``make metal-handoff`` builds the top's views of 1.4 into ``build/handoff-metal``, in the same files as below, and ``ddn_top/ddn_top_spares.txt`` lists every spare with the function of each used one. The scan chains that took the new registers are longer: chains 24 to 30 hold 689 to 705 flops and chain 31 holds 296 (the 1.4 hand-off netlist gives the order).
+
 Hand-off views
 ==============
 

@@ -1072,6 +1072,269 @@ The goals bound what the first run did (runs/17) and do not move afterwards. Sig
 
 A later change made in metal alone takes its cells from the clusters and is judged by ``keep = base_layers`` against the 1.3 databases.
 
+Discard interrupt of release 1.4
+================================
+
+Release 1.4 adds ``STATUS.DISCARD`` and ``CTRL.DISCARD_IRQ_EN`` (see the Ophicleide-DDN interface specification, Registers and Interrupt), made in the metal layers alone from spare cells of the 1.3 top. The change is the patch ``eco/discard_irq``, applied after ``eco/min_range`` to a copy of the sources (``make discard-source``). The tile and its views are those of 1.3. ``make metal-final`` builds the 1.4 top from the routed 1.3 top, and ``signoff/ddn_top_metal.toml`` signs it off with the top's limits and outline.
+
+Function
+--------
+
+The discard flag follows the error flag through the status crossing. Five registers are new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 10 58
+
+   * - register
+     - clock
+     - function
+   * - ``config_sync.discard_pending``
+     - ``clk``
+     - set by every pixel that the feeder discards (every pixel that ``DISCARDS`` counts, after saturation too), cleared by the snapshot that carries it
+   * - ``config_sync.snapshot[26]``
+     - ``clk``
+     - the snapshot's discard flag, loaded with the other snapshot bits on the status toggle: ``discard_pending`` or a discard in that cycle
+   * - ``config_sync.discard_event``
+     - ``hclk``
+     - one cycle at the fabric side's load of a snapshot with the flag, except the first load after ``hresetn``, as ``error_event``
+   * - ``regs.discard``
+     - ``hclk``
+     - ``STATUS[3]``: set by the event, cleared by a write of 1 to bit 3 in lane 0 of ``STATUS``, a set winning
+   * - ``regs.discard_irq_enable``
+     - ``hclk``
+     - ``CTRL[1]``, written with ``IRQ_EN`` from lane 0
+
+``irq`` is (``error`` and ``irq_enable``) or (``discard`` and ``discard_irq_enable``), and the read multiplexer returns the two new bits at ``CTRL[1]`` and ``STATUS[3]``. The new snapshot bit crosses as the other snapshot bits do: it is held while the toggle is unanswered and read only on the synchronized toggle.
+
+Patch in spare kinds
+--------------------
+
+The patch is written by hand in the spare kinds, on nets of the routed 1.3 netlist (``flow/metal/patch.txt``), 17 gates and 5 registers. A synthesis of the patched RTL limited to the spare kinds was tried first. Its cones rebuilt the register block's address decode from ``data_word`` bits, because the random simulation that matches nets with the routed netlist passes over nets that are 1 in fewer than 64 of 1,024 patterns, and every decode is such a net. One of the decode's inputs, ``regs.data_word[2]``, already drives 8 loads, so that mapping could not be tapped. The hand patch takes the decodes from the nets that the 1.3 read and write logic already has.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 46
+
+   * - section
+     - cells
+     - existing nets read
+   * - ``irq``
+     - AND2, OR2
+     - ``net528`` (``error`` and ``irq_enable``, ahead of the port buffer), driven by the OR2, its old driver on ``metal_net528_was``
+   * - ``hrdata_1``
+     - INV, NOR2, OR2
+     - ``_03068_`` (the data phase does not address ``CTRL``); ``eco_03115`` (bit 1 of the other words, ahead of the data-phase AND) driven by the OR2
+   * - ``hrdata_3``
+     - AND2, OR2
+     - ``eco_03093`` (the data phase addresses ``STATUS``); ``eco_03135`` driven by the OR2
+   * - ``discard``
+     - NAND2, OR2, AOI21, INV and a flop
+     - ``net380`` (``hwdata[3]``), ``_03070_`` (``STATUS`` addressed), ``_09765_`` (no write in lane 0)
+   * - ``discard_irq_enable``
+     - MUX2 and a flop
+     - ``net366`` (``hwdata[1]``), ``_13371_`` (the load enable of ``IRQ_EN``)
+   * - ``discard_event``
+     - 2 AND2 and a flop
+     - ``net92`` and its branches (the synchronized toggle differs from the acknowledge), ``config_sync.status_primed``
+   * - ``discard_pending``
+     - OR2, AND2 and a flop
+     - ``net4886`` and its branches (the feeder's discard), ``net1158`` and its branches (no snapshot load)
+   * - ``snapshot``
+     - MUX2 and a flop
+     - ``net1160`` and its branches (the snapshot load)
+
+The points come from equivalence runs of the 1.3 netlist against the synthesis of the RTL with both patches, with the unused spares left out of the netlist. Round a finds the five registers that the 1.3 netlist lacks. Round b, with the registers' sections bound, finds ``hrdata[1]``, ``hrdata[3]`` and ``irq``. Round c, with every section bound, must prove the bound netlist equal, register by register. For rounds b and c the spare flops that took the patch's registers carry the registers' names in the netlist given to the check. Every point must be served by a section of the patch and every section must serve a point.
+
+Binding
+-------
+
+Sections are bound in the order of the table, so that the read data and ``irq`` paths, which meet the port budgets, take the nearest spares. Each cell goes to the nearest free spare of its kind from the mean of the nets and cells that it joins. A spare is taken only where each of its pins has a clear via landing under the held wiring, on Metal1 0.28 um, on Via1 0.32 um and on Metal2 0.34 um about the point (M1). The tie nets of the spare's own inputs do not count, since they are rerouted. A register takes the nearest spare flop that has a flop of its clock within 150 um on a leaf with a load to spare. Where the router still finds a pin without access, that spare is barred and the patch bound again. The first run needed no barring round.
+
+.. list-table:: Spares used (runs/19)
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - kind
+     - used
+     - clusters
+   * - ``sg13g2_sdfrbpq_1``
+     - 5
+     - ``spare_1163_2597`` (``regs.discard``, ``regs.discard_irq_enable``), ``spare_970_2538`` (``discard_event``), ``spare_907_2470`` (``discard_pending``, ``snapshot[26]``)
+   * - ``sg13g2_and2_1``
+     - 5
+     - ``spare_1163_2597``, ``spare_1163_2470``, ``spare_970_2538``, ``spare_907_2470``, ``spare_1007_2296``
+   * - ``sg13g2_or2_1``
+     - 5
+     - ``spare_1163_2597``, ``spare_1163_2470``, ``spare_970_2538``, ``spare_907_2470``, ``spare_1007_2296``
+   * - ``sg13g2_mux2_1``
+     - 2
+     - ``spare_1163_2597``, ``spare_907_2470``
+   * - ``sg13g2_inv_1``
+     - 2
+     - ``spare_1163_2597``, ``spare_1163_2470``
+   * - ``sg13g2_buf_4``
+     - 2
+     - ``spare_1163_2597``, ``spare_970_2538``, as new ``hclk`` leaves
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - ``spare_1163_2597``
+
+Five clusters give the 24 spares, and the other 124 of the top's 129 clusters stay complete. The used spares keep their names, and the hand-off's spare list gives the function of each.
+
+Loads
+-----
+
+A metal-only change adds no buffer, so every tap joins the branch of its signal nearest the new cell with fewer than 8 loads (M2). The existing nets that gain or lose a connection are listed below, with fanout, capacitance and driver slew at slow from placement estimates, before and after binding (``make metal-prechecks``, runs/19). Every changed net keeps its fanout, capacitance and slew limits at every corner. The 15 tie nets of the five clusters lose loads, and two of them keep none.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 12 14 14
+
+   * - net
+     - gains
+     - fanout
+     - pF
+     - slew ns
+   * - ``_03068_``
+     - NOR2 of ``hrdata_1``
+     - 1 to 2
+     - 0.005 to 0.025
+     - 0.16 to 0.35
+   * - ``_03070_``
+     - NAND2 of ``discard``
+     - 1 to 3
+     - 0.004 to 0.055
+     - 0.05 to 0.35
+   * - ``_09765_``
+     - OR2 of ``discard``
+     - 4 to 5
+     - 0.030 to 0.072
+     - 0.29 to 0.67
+   * - ``_13371_``
+     - MUX2 of ``discard_irq_enable``
+     - 1 to 2
+     - 0.007 to 0.027
+     - 0.14 to 0.42
+   * - ``config_sync.status_primed``
+     - AND2 of ``discard_event``
+     - 3 to 4
+     - 0.012 to 0.035
+     - 0.08 to 0.15
+   * - ``net1158``, ``net1160``, ``net92``
+     - AND2, MUX2, AND2
+     - 7 to 8 each
+     - up to 0.072
+     - up to 0.46
+   * - ``net366``, ``net380``, ``net4886``
+     - MUX2, NAND2, OR2
+     - 2 to 3, 3 to 4, 3 to 4
+     - up to 0.056
+     - up to 0.49
+   * - ``net528``, ``eco_03115``, ``eco_03135``
+     - driven by the patch's OR2, old drivers moved to ``*_was`` nets
+     - 1
+     - up to 0.037
+     - up to 0.24
+   * - ``clknet_leaf_52_clk``
+     - two ``clk`` flops
+     - 6 to 8
+     - 0.029 to 0.039
+     - 0.072 to 0.086
+   * - ``clknet_leaf_35_hclk``
+     - one ``hclk`` flop
+     - 7 to 8
+     - 0.037 to 0.053
+     - 0.048 to 0.060
+   * - ``clknet_3_0__f_hclk``, ``clknet_3_5__f_hclk``
+     - a spare leaf buffer each
+     - 6 to 7, 7 to 8
+     - up to 0.086
+     - up to 0.054
+   * - ``net5554``, ``net583``, ``net602``, ``net7463``
+     - reset pins
+     - 6 to 8, 7 to 8, 7 to 8, 6 to 7
+     - up to 0.058
+     - up to 0.37
+   * - ``net8968``, ``net10279``, ``net11544``, ``net11545``
+     - scan enables
+     - 4 to 6, 6 to 7, 5 to 6, 5 to 6
+     - up to 0.031
+     - held by case analysis
+   * - ``feeder.discards[12]``, ``regs.data_lanes[1]``, ``regs.min_range[10]``, ``regs.tap_0_3[23]``
+     - a new flop's scan input in place of the next flop's
+     - unchanged
+     - up to 0.055
+     - up to 0.36
+
+Clock, reset and scan
+---------------------
+
+The two ``clk`` flops join ``clknet_leaf_52_clk``, beside ``feeder.discards[15]``, and ``regs.discard`` joins ``clknet_leaf_35_hclk`` (M3). No ``hclk`` leaf with room lies within 150 um of the other two ``hclk`` flops, so each takes its cluster's ``sg13g2_buf_4`` as a new leaf on an ``hclk`` tree net at the depth of the neighbour leaf's parent. Each candidate net was tried with placement estimates, and the one that moves ``hclk``'s insertion range least was taken: ``clknet_3_0__f_hclk`` (0.6 ps at slow) and ``clknet_3_5__f_hclk`` (2.0 ps). No tree cell is added, moved or resized.
+
+.. list-table:: Insertion at every register clock pin, placement estimates (runs/19)
+   :header-rows: 1
+   :widths: 16 10 37 37
+
+   * - corner
+     - clock
+     - 1.3
+     - 1.4
+   * - slow
+     - ``clk``
+     - 1.8894 to 3.4304 ns
+     - 1.8894 to 3.4304 ns
+   * - slow
+     - ``hclk``
+     - 0.5198 to 0.5424 ns
+     - 0.5204 to 0.5443 ns
+   * - typical
+     - ``clk``
+     - 1.1976 to 2.1349 ns
+     - 1.1976 to 2.1349 ns
+   * - typical
+     - ``hclk``
+     - 0.3251 to 0.3411 ns
+     - 0.3266 to 0.3411 ns
+   * - fast
+     - ``clk``
+     - 0.8034 to 1.4051 ns
+     - 0.8034 to 1.4051 ns
+   * - fast
+     - ``hclk``
+     - 0.2163 to 0.2282 ns
+     - 0.2176 to 0.2282 ns
+
+Neither end of ``clk``'s range moves at any corner, and the new sinks lie inside it. ``hclk``'s range, 22.6 ps wide at slow, moves by up to 1.9 ps at one end, because no tree net near the free spares is far from both ends. The check before routing judges ``clk``'s range and reports ``hclk``'s.
+
+Each reset pin joins the reset net of the nearest flop on the same reset behind its buffers that has a load to spare: the ``clk`` flops the reset that ``test_mode`` routes around the synchronizer, the ``hclk`` flops ``hresetn``'s. Each new flop goes into the nearest chain of its clock ahead of its nearest flop, never between a synchronizer's stages, and takes that flop's scan enable. Chain 30 grows from 703 to 705 flops and chain 31 from 293 to 296, within the 800 of the Scan section.
+
+No new path needed hold padding, so the delay cells stay spare (sign-off hold +0.056 ns at fast, as in 1.3). The longest new net is 0.08 pF at slow, and no diode was needed.
+
+Routing and masks
+-----------------
+
+Only the 69 changed nets are routed, on Metal2 to Metal5 with the cells' Metal1 pins, and every other net is held as special wiring of its own shapes, as for the spare ties of release 1.3. Clock wires are fenced 0.5 um on their own layer. TopMetal1 and TopMetal2 are not touched. The router left two changed nets (``net380``, ``regs.discard_irq_enable``) inside a clock fence for a via landing. The fences are taken off before the database is written, and sign-off's routing check finds no violation.
+
+Bounds
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - figure
+     - bound
+     - derivation
+   * - ``nets_rerouted``
+     - 69
+     - the bind stage's changed nets: 30 existing nets that gain or lose a connection (the three that the patch drives anew among them), 15 tie nets that lose loads and 24 new nets (14 gate outputs, 5 register outputs, two clock leaves and the three ``*_was`` nets of the moved drivers); every other net is held
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a metal-only change
+
+The first run gave 69 nets rerouted, and the bound does not move afterwards.
+
 Cells and throughput
 ====================
 
