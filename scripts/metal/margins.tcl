@@ -1,6 +1,7 @@
 # Each changed net's worst setup and hold are listed, then every path through it is cut, and the margins
 # are taken on what remains. A path launched or captured by a register whose clock passes a changed net
-# counts as through it. The parasitics are read again after the constraints, as sign-off reads them,
+# counts as through it, and so does a port path of a clock whose tree holds a changed net and a path
+# through a net coupled to a changed net's wire. The parasitics are read again after the constraints, as sign-off reads them,
 # because the constraints' arrival queries leave reduced net models that their set_load does not reach.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
@@ -127,14 +128,66 @@ foreach name $changed {
   }
 }
 set clocked [lsort -unique $clocked]
+
+# A port budget counts from the register nearest the mean arrival at its clock's registers, so a change
+# on a clock's tree moves the budget of every port of that clock; those port paths count as through it.
+set budget_ports {clk {s_axis_* m_axis_* scan_in* scan_out*} hclk {h* irq scan_in* scan_out*}}
+set clocked_names [lmap sink $clocked { get_full_name $sink }]
+foreach {clock patterns} $budget_ports {
+  set moved 0
+  foreach sink [get_pins -quiet [all_registers -clock_pins -clock $clock]] {
+    if {[get_full_name [get_cells -of_objects $sink]] in $clocked_names} {
+      set moved 1
+      break
+    }
+  }
+  if {!$moved} {
+    continue
+  }
+  set ports [lmap port [get_ports $patterns] { expr {[get_full_name $port] eq $clock ? [continue] : $port} }]
+  set inputs [lmap port $ports { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]
+  set outputs [lmap port $ports { expr {[get_property $port direction] eq "output" ? $port : [continue]} }]
+  foreach {kind delay} {setup max hold min} {
+    set path [worst $delay -from $inputs]
+    set other [worst $delay -to $outputs]
+    if {$path eq "" || ($other ne "" && [lindex $other 0] < [lindex $path 0])} {
+      set path $other
+    }
+    puts "changed $corner: budget_$clock $kind [expr {$path eq {} ? {no path} : [describe $path]}]"
+  }
+  foreach port $ports {
+    lappend data_pins {*}[get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]
+  }
+}
+# Nets that share coupling capacitance with a changed net's wire, before or after the change, are
+# moved by it too: their paths are listed together and set apart.
+if {[info exists ::env(NEIGHBOUR_NETS)]} {
+  set channel [open $::env(NEIGHBOUR_NETS)]
+  set coupled {}
+  foreach line [split [read $channel] \n] {
+    set name [string trim $line]
+    if {$name ne "" && [dict exists $nets $name]} {
+      lappend coupled {*}[get_pins -quiet -of_objects [dict get $nets $name]]
+    }
+  }
+  close $channel
+  foreach {kind delay} {setup max hold min} {
+    set path [worst $delay -through $coupled]
+    puts "changed $corner: coupled_nets $kind [expr {$path eq {} ? {no path} : [describe $path]}]"
+  }
+  lappend data_pins {*}$coupled
+}
 puts "margins $corner: [llength $changed] changed nets, $clock_nets on a clock with [llength $clocked] sinks, $absent absent"
 
 # the cut
 if {[llength $data_pins]} {
   set_disable_timing $data_pins
 }
+# an instance's disabled arcs leave its timing checks, so its pins are cut too, which ends the paths
+# captured there
 if {[llength $clocked]} {
   set_disable_timing $clocked
+  set_disable_timing [get_pins -of_objects $clocked -filter "direction == input"]
 }
 
 # setup and hold of each clock, and hold into the SRAMs' data inputs
