@@ -175,18 +175,21 @@ METAL_CLK_SKEW_MARGIN := 0.695
 # $(1) before or after, $(2) top folder, $(3) hand-off folder of the top, $(4) corner
 define metal_margin_session
 env LIB_FILES="$(SPARE_TOP_LIBS_$(4))" NETLIST=$(2)/6_final.v SPEF_FILE=$(3)/ddn_top_$(4).spef SDC_FILE=$(TOP_SDC) \
-  DDN_MODE=func CORNER=$(4) CHANGED_NETS=$(METAL_CHANGED) $(STA) $(OPEN_RUN) scripts/metal/margins.tcl \
+  DDN_MODE=func CORNER=$(4) CHANGED_NETS=$(METAL_CHANGED) NEIGHBOUR_NETS=$(METAL_MARGINS)/neighbours.txt \
+  $(STA) $(OPEN_RUN) scripts/metal/margins.tcl \
   > $(METAL_MARGINS)/$(1)_$(4).log 2>&1 || { tail -n 5 $(METAL_MARGINS)/$(1)_$(4).log; exit 1; };
 endef
 
 metal-margins: metal-clock-check $(METAL_HANDOFF_TILE_FILES) $(METAL_HANDOFF_TOP_FILES) $(METAL_HANDOFF_BASE_FILES) \
-    $(METAL_CHANGED) scripts/metal/margins.tcl scripts/spare/margins.py
+    $(METAL_CHANGED) scripts/metal/margins.tcl scripts/metal/neighbours.py scripts/spare/margins.py
 	mkdir -p $(METAL_MARGINS)
 	$(metal_handoff_links)
 	$(MAKE) $(METAL_HANDOFF_FLAGS) $(foreach corner,slow typ fast,$(METAL_HANDOFF)/ddn_top/ddn_top_$(corner).spef)
 	$(MAKE) --no-print-directory HANDOFF=$(METAL_MARGINS)/before HANDOFF_FROM_TOP=$(METAL_HANDOFF_BASE_SOURCE) \
 	  TILE=$(METAL_HANDOFF_TILE_SOURCE) $(addprefix -o $(METAL_HANDOFF_TILE_SOURCE)/,final.sha1 corners.sha1 views.sha1) \
 	  $(foreach corner,slow typ fast,$(METAL_MARGINS)/before/ddn_top/ddn_top_$(corner).spef)
+	$(PYTHON_EXE) scripts/metal/neighbours.py $(METAL_CHANGED) $(METAL_MARGINS)/neighbours.txt \
+	  $(METAL_HANDOFF)/ddn_top/ddn_top_slow.spef $(METAL_MARGINS)/before/ddn_top/ddn_top_slow.spef
 	$(foreach corner,slow typ fast,\
 	  $(call metal_margin_session,before,$(METAL_BASE_TOP),$(METAL_MARGINS)/before/ddn_top,$(corner)) \
 	  $(call metal_margin_session,after,$(METAL_FINAL),$(METAL_HANDOFF)/ddn_top,$(corner)))
