@@ -382,6 +382,8 @@ def check(args):
             loads = len(nets[net]) - 1
             if loads > TIE_FANOUT:
                 report(cluster, f'tie: {name} drives {loads} loads on {net}, at most {TIE_FANOUT}')
+            if loads == 0 and args.used:
+                idle.append(name)
 
     # tie nets
     spare_set = set(spares)
