@@ -1316,6 +1316,8 @@ Routing and masks
 
 Only the 69 changed nets are routed, on Metal2 to Metal5 with the cells' Metal1 pins, and every other net is held as special wiring of its own shapes, as for the spare ties of release 1.3. Clock wires are fenced 0.5 um on their own layer. TopMetal1 and TopMetal2 are not touched. The router left two changed nets (``net380``, ``regs.discard_irq_enable``) inside a clock fence for a via landing. The fences are taken off before the database is written, and sign-off's routing check finds no violation.
 
+A layer-by-layer comparison of the 1.3 and 1.4 GDS (``make metal-masks``) finds Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 changed, so the change needs those eight masks. Every front-end layer (Activ, GatPoly, Cont, the implants and NWell), Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are identical.
+
 Bounds
 ------
 

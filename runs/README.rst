@@ -229,6 +229,26 @@ run stands beside this table.
      - 0
      - 292,993 / 647,989
      - `18-signoff-1.3.rst`_
+   * - 19
+     - top 1.4
+     - patch bound to spares, changed nets routed; first sign-off FAIL (frozen leaf buffers, the rebuilt tile GDS unsigned)
+     - +0.488
+     - 0
+     - +0.056
+     - 69 changed nets only
+     - 0
+     - 647,989
+     - `19-metal-first-run.rst`_
+   * - 20
+     - top 1.4
+     - whole sign-off, PASS; release; own checks, margins and masks
+     - +0.488
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 647,989
+     - `20-signoff-1.4.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -248,3 +268,5 @@ run stands beside this table.
 .. _16-signoff-1.2.rst: 16-signoff-1.2.rst
 .. _17-spare-first-run.rst: 17-spare-first-run.rst
 .. _18-signoff-1.3.rst: 18-signoff-1.3.rst
+.. _19-metal-first-run.rst: 19-metal-first-run.rst
+.. _20-signoff-1.4.rst: 20-signoff-1.4.rst
