@@ -40,7 +40,14 @@ $(METAL_EQ)/golden.v: $(DISCARD_SYNTH)/synth.v
 	LIB_FILES="$(SLOW_LIB) $(SRAM_SLOW_LIB) $(METAL_TILE_LIB)" SYNTH_NETLIST=$< TOP=ddn_top \
 	  VERILOG_FILE=$@ REMOVE_PORTS=scan_out $(LAYPNR_RUN) tools/eqcheck/netlist.tcl > $(METAL_EQ)/golden.log
 
-$(METAL)/points_a.txt: $(METAL_EQ)/golden.v $(SPARE_TOP)/6_final.odb
+# The change restarts from the routed 1.3 top whenever that, the patched synthesis or a script changes.
+$(METAL)/layout.sha1: $(SPARE_TOP)/6_final.odb $(DISCARD_SYNTH)/synth.v FORCE
+	$(call stamp,$(SPARE_TOP)/6_final.def $(DISCARD_SYNTH)/synth.v $(METAL_TILE_LIB) $(wildcard flow/metal/*) \
+	  scripts/metal/patch.py scripts/metal/prechecks.py scripts/eco/points.py $(wildcard tools/eqcheck/*) \
+	  flow/spare/common.tcl flow/eco/common.tcl flow/common/wire_rc.tcl flow/top/fastroute.tcl tools/top_metal.mk,\
+	  $(TOOL_VERSIONS))
+
+$(METAL)/points_a.txt: $(METAL)/layout.sha1 $(METAL_EQ)/golden.v
 	$(call metal_equivalence,$(METAL_EQ)/a,$(SPARE_TOP)/6_final.odb)
 	$(PYTHON_EXE) scripts/eco/points.py $(METAL_EQ)/a/report.json unmatched > $@
 
@@ -60,8 +67,7 @@ endef
 
 # Round a finds the registers that the 1.3 netlist lacks, round b what still differs once they are
 # bound (outputs too).
-$(METAL)/points.txt: $(METAL)/points_a.txt flow/metal/patch.txt flow/metal/bind.tcl flow/spare/common.tcl \
-    flow/eco/common.tcl scripts/metal/patch.py
+$(METAL)/points.txt: $(METAL)/points_a.txt
 	$(call metal_bind,$(METAL)/points_a.txt,$(METAL)/patch_a.tcl,$(METAL_EQ)/bind_a.odb,$(METAL_EQ)/bind_a)
 	$(call metal_equivalence,$(METAL_EQ)/b,$(METAL_EQ)/bind_a.odb,$(METAL_EQ)/bind_a/register_names.txt)
 	$(PYTHON_EXE) scripts/eco/points.py $(METAL_EQ)/b/report.json failing $(METAL)/points_a.txt > $@.part
@@ -70,7 +76,7 @@ $(METAL)/points.txt: $(METAL)/points_a.txt flow/metal/patch.txt flow/metal/bind.
 # The whole patch is bound, proved equal to the patched synthesis (round c), and its changed nets
 # routed with every other net held. Where the router finds a pin of a used spare without access, that
 # spare is barred and the patch bound again, a round at most for each spare.
-$(METAL)/1_bind.odb $(METAL)/2_route.odb &: $(METAL)/points.txt flow/metal/route.tcl flow/top/fastroute.tcl
+$(METAL)/1_bind.odb $(METAL)/2_route.odb &: $(METAL)/points.txt
 	: > $(METAL)/no_access.txt
 	for round in 1 2 3 4 5 6; do \
 	  $(MAKE) --no-print-directory metal-bind-round || exit 1; \
@@ -98,7 +104,7 @@ metal-bind metal-route: $(METAL)/2_route.odb
 # corner with placement estimates, judged before the final steps and compared (flow/metal/loads.tcl,
 # scripts/metal/prechecks.py).
 METAL_PRE := $(METAL)/prechecks
-$(METAL_PRE)/report.txt: $(METAL)/2_route.odb flow/metal/loads.tcl scripts/metal/prechecks.py
+$(METAL_PRE)/report.txt: $(METAL)/2_route.odb
 	mkdir -p $(METAL_PRE)
 	for corner in slow typ fast; do \
 	  libs="$(SLOW_LIB) $(SRAM_SLOW_LIB) $(SPARE_TILE)/ddn_tile_slow.lib"; \
