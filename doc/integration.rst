@@ -25,7 +25,7 @@ Release 1.4
 
 Release 1.4 adds ``STATUS.DISCARD`` and ``CTRL.DISCARD_IRQ_EN``, and ``irq`` gains the term ``DISCARD`` and ``DISCARD_IRQ_EN`` (see the Ophicleide-DDN interface specification, Registers and Interrupt). Software of release 1.3 that writes 0 to ``CTRL[1]``, as the register map asks of bits that no field occupies, sees the same ``irq`` and the same registers, except that ``STATUS[3]`` now reads the flag. A driver that writes ones there, ``CTRL`` = 0xFFFFFFFF for instance, enables the discard interrupt: the first discarded pixel after ``rst_n`` raises ``irq``, and a handler that clears only ``ERROR`` leaves ``irq`` high until it also writes 1 to ``STATUS[3]``. Such a driver must be changed before it runs on 1.4.
 
-Release 1.4 is made in the metal layers alone from spare cells of the 1.3 top (see the Ophicleide-DDN specification, Discard interrupt of release 1.4). Every cell, fill cell included, stands where it stood in 1.3 with its master, and the outline, pins, power grid, TopMetal1 and TopMetal2 are unchanged, so an SoC floorplan built for 1.3 takes 1.4 as it stands, and only eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (``ddn_top/ddn_top_masks.txt`` of the hand-off lists every layer). Every front-end layer, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of 1.3. The tile and its views are those of 1.3. ``make metal-handoff`` builds the top's views of 1.4 into ``build/handoff-metal``, in the same files as below, and ``ddn_top/ddn_top_spares.txt`` lists every spare with the function of each used one. The scan chains that took the new registers are longer: chains 24 to 30 hold 689 to 705 flops and chain 31 holds 296 (the 1.4 hand-off netlist gives the order).
+Release 1.4 is made in the metal layers alone from spare cells of the 1.3 top (see the Ophicleide-DDN specification, Discard interrupt of release 1.4). Every cell, fill cell included, stands where it stood in 1.3 with its master, and the outline, pins, power grid, TopMetal1 and TopMetal2 are unchanged, so an SoC floorplan built for 1.3 takes 1.4 as it stands, and only eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (``ddn_top/ddn_top_masks.txt`` of the hand-off lists every layer). Every front-end layer, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of 1.3. The tile and its views are those of 1.3. ``make metal-handoff`` builds the top's views of 1.4 into ``build/handoff-metal``, in the same files as below, and ``ddn_top/ddn_top_spares.txt`` lists every spare with the function of each used one. The mean clock arrivals at the port registers are 2.67, 1.71 and 1.17 ns on ``clk`` at the slow, typical and fast corner, and 0.47, 0.30 and 0.20 ns on ``hclk``, as in 1.2 and 1.3 (sign-off of runs/20); each corner's SDC of the 1.4 hand-off names its own reference register and goes with the 1.4 netlist and parasitics. The scan chains that took the new registers are longer: chains 24 to 30 hold 689 to 705 flops and chain 31 holds 296 (the 1.4 hand-off netlist gives the order).
 
 Hand-off views
 ==============
