@@ -97,7 +97,7 @@ nearest clusters are those the change used.
 CI and make signoff
 -------------------
 
-CI from a clean clone of commit 7777382 with an empty HOME: 23 passed, 0 failed in 724 s.
+CI from a clean clone with an empty HOME: 23 passed, 0 failed in 724 s on commit 7777382, and in 618 s on commit f38c77c.
 
 ``make signoff`` from a clean clone of commit 7777382 with an empty build folder and HOME ran 8,406 s
 (140 minutes) and rebuilt all six levels; their final DEFs and the 1.4 list of used spares are
