@@ -58,9 +58,12 @@ def main():
         else:
             print(f"  {name:44s}  new {fanout:2d}   new {cap:.4f}   new {slew:.4f}")
     for corner in CORNERS:
-        for name, check, pin, limit, value, slack, verdict in reports[("after", corner)][1]:
+        nets, limits = reports[("after", corner)][:2]
+        for name, check, pin, limit, value, slack, verdict in limits:
             if verdict != "MET":
                 failures.append(f"{corner}: {name} breaks its {check} limit at {pin} ({value} against {limit})")
+        for name in sorted(set(nets) - {row[0] for row in limits}):
+            failures.append(f"{corner}: no limit was read for {name}")
 
     print("\nclock insertion, ns (min - max over every register clock pin), before -> after")
     for corner in CORNERS:
