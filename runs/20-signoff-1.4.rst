@@ -73,7 +73,9 @@ Own checks
 ----------
 
 ``make metal-prechecks`` (before the final steps, placement estimates): every changed net within its
-limits at every corner; ``clk``'s insertion range 1.8894 to 3.4304 ns at slow unchanged at every corner;
+limits at every corner (169 limit lines at slow; until commit 97f1ef5 the limit report went to the output
+and none reached the judgment, so the check could not fail on a limit, while sign-off's electrical check
+passed; it now fails on a VIOLATED line or a net without limits); ``clk``'s insertion range 1.8894 to 3.4304 ns at slow unchanged at every corner;
 ``hclk``'s moved by up to 1.9 ps at one end (reported).
 
 ``make metal-checks`` and ``metal-antenna-strict``::
