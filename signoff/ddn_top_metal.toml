@@ -20,10 +20,14 @@ start = "build/spare/top/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopMetal1", "TopMetal2"]
 reason = "release 1.4 rewires spare cells of the signed-off 1.3 top in the metal layers"
-# The spare flops that take the five new registers join the clock tree as sinks, and two spare buffers
+# The five spare flops that take the new registers join the clock tree as sinks, and two spare buffers
 # become new hclk leaves for them where the leaves beside them were full; no cell of the tree is
-# added, moved or resized, and no other sink changes (flow/metal/bind.tcl, build/metal/bind.txt).
-except = ["spare_*_sdfrbpq_1_*", "spare_*_buf_4_*"]
+# added, moved or resized, and no other sink changes (flow/metal/bind.tcl, build/metal/used_spares.txt).
+except = [
+  "spare_1163_2597_sdfrbpq_1_0", "spare_1163_2597_sdfrbpq_1_1", "spare_970_2538_sdfrbpq_1_1",
+  "spare_907_2470_sdfrbpq_1_0", "spare_907_2470_sdfrbpq_1_1",
+  "spare_1163_2597_buf_4_0", "spare_970_2538_buf_4_0",
+]
 
 # over 10,000 cells the extra rules are left out, as at a release
 [decks]
