@@ -37,6 +37,7 @@ ci-flow: tile-synth tile-place tile-eq
 
 include eco/min_range/source.mk
 include eco/discard_irq/source.mk
+include eco/mbist/source.mk
 -include $(sort $(wildcard tools/*.mk))
 include model/cases.mk
 include scripts/spare/check.mk
