@@ -36,12 +36,23 @@ MBIST_FAST_LIBS := $(FAST_LIB) $(SRAM_FAST_LIB) $(MBIST_TILE_FAST_LIB)
 MBIST_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(STDCELL_LEF) $(SRAM_LEF) $(MBIST_TILE_LEF)
 MBIST_SPARE_DISTANCE := 150
 
+# Release 1.1's signal pins, read from its final DEF, keep their places, layers and sizes; only the
+# memory test's ports are placed by the flow.
+MBIST_PIN_REFERENCE := $(BUILD)/top/6_final.def
+MBIST_PIN_PLACES := $(MBIST_LAYOUT)/pin_places.tcl
+
+$(MBIST_PIN_PLACES): $(MBIST_PIN_REFERENCE) scripts/mbist/pin_places.py
+	mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/mbist/pin_places.py $< --out $@.part
+	mv $@.part $@
+
 MBIST_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/mbist/config.mk \
   WORK_HOME=$(MBIST_LAYOUT)/orfs FLOW_VARIANT=base NUM_CORES=$(THREADS) OPENROAD_EXE=$(LAYPNR) \
   MBIST_SDC_FILE=$(MBIST_FLOW_SDC) TOP_TILE_LEF=$(abspath $(MBIST_TILE_LEF)) TOP_TILE_LIB=$(abspath $(MBIST_TILE_LIB)) \
   TOP_TILE_FAST_LIB=$(abspath $(MBIST_TILE_FAST_LIB)) TOP_TILE_GDS=$(abspath $(MBIST_TILE_GDS)) \
   TOP_CTS_OPTIONS="$(TOP_CTS_OPTIONS)" PRE_RESIZE_TCL=tools/top_resize.tcl \
-  MBIST_SPARE_PYTHON=$(PYTHON_EXE) MBIST_SPARE_LEFS="$(abspath $(STDCELL_LEF) $(SRAM_LEF) $(MBIST_TILE_LEF))"
+  MBIST_SPARE_PYTHON=$(PYTHON_EXE) MBIST_SPARE_LEFS="$(abspath $(STDCELL_LEF) $(SRAM_LEF) $(MBIST_TILE_LEF))" \
+  MBIST_PIN_PLACES=$(abspath $(MBIST_PIN_PLACES))
 MBIST_LATE_FILES = flow/mbist/cts_macros.tcl flow/mbist/cts_repair.tcl flow/mbist/image.tcl
 MBIST_FLOW_FILES = flow/mbist/config.mk $(filter-out $(MBIST_LATE_FILES),$(sort $(wildcard flow/mbist/*.tcl))) \
   flow/top/outline.tcl flow/top/floorplan.tcl flow/top/geometry.tcl flow/top/ties.tcl flow/top/macros.tcl \
@@ -86,8 +97,8 @@ $(MBIST_LAYOUT)/%.spares.txt: $(MBIST_LAYOUT)/%.def scripts/spare/check_spares.p
 	mv $@.part $@
 
 # floorplan, macros, fences, pins and grid
-$(MBIST_LAYOUT)/floorplan.sha1: FORCE $(MBIST_NETLIST) $(MBIST_TILE_LEF) $(MBIST_TILE_LIB)
-	$(call stamp,$(MBIST_NETLIST) $(MBIST_TILE_LEF) $(MBIST_TILE_LIB) $(MBIST_TILE_FAST_LIB) $(MBIST_FLOW_SDC) \
+$(MBIST_LAYOUT)/floorplan.sha1: FORCE $(MBIST_NETLIST) $(MBIST_TILE_LEF) $(MBIST_TILE_LIB) $(MBIST_PIN_PLACES)
+	$(call stamp,$(MBIST_NETLIST) $(MBIST_TILE_LEF) $(MBIST_TILE_LIB) $(MBIST_TILE_FAST_LIB) $(MBIST_FLOW_SDC) $(MBIST_PIN_PLACES) \
 	  $(TOP_SDC) $(MBIST_FLOW_FILES),$(TOOL_VERSIONS))
 
 $(MBIST_LAYOUT)/2_floorplan.odb $(MBIST_LAYOUT)/2_floorplan.def &: $(MBIST_LAYOUT)/floorplan.sha1
@@ -148,11 +159,11 @@ $(MBIST_LAYOUT)/5_1_grt.odb $(MBIST_LAYOUT)/5_1_grt.def &: $(MBIST_LAYOUT)/grt.s
 	grep -h '^antennas:' $(MBIST_LOGS)/5_1_grt.log
 	$(call mbist_report_corners,5_1_grt,global_routing)
 
-# Detailed routing, only from a global route within MBIST_OVERFLOW_LIMIT. The test's pattern nets
-# run along every macro's pin edge, and where that edge cuts a router cell to a sliver of 1.5 um the
-# cell's Metal3 holds three tracks: the global route left one such cell one track over, and the
-# detailed route finished it with no violation.
-MBIST_OVERFLOW_LIMIT := 1
+# Detailed routing, only from a global route within MBIST_OVERFLOW_LIMIT. With release 1.1's pin
+# places the global route leaves two router cells one track over each, on Metal2, one in the west
+# column's spine and one beside the notch column's read drivers; the detailed route finishes them with
+# no violation (runs/22). Release 1.1's top routes from no overflow at all.
+MBIST_OVERFLOW_LIMIT := 2
 
 $(MBIST_LAYOUT)/route.sha1: $(MBIST_LAYOUT)/5_1_grt.odb FORCE
 	$(call stamp,$(MBIST_LAYOUT)/5_1_grt.def $(MBIST_LAYOUT)/5_1_grt.sdc $(MBIST_STAGE_FILES),$(TOOL_VERSIONS))
