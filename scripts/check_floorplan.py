@@ -3,6 +3,7 @@
 
 usage:
   check_floorplan.py tile|top PLACED.def [--lef FILE]... [--config FILE]... [--pending FILE]
+                    [--west PATTERN]... [--pin-layer PATTERN LAYER]... [--reference DEF]
   check_floorplan.py abstract FINAL.def --abstract BLOCK.lef --gds BLOCK.gds [--pending FILE]
   check_floorplan.py --self-test
 
@@ -16,6 +17,14 @@ each mirrored SRAM faces an upright one above it across a channel, and an
 upright SRAM without a partner stands only at the foot of its column, where
 its pins face the port band. Spare flops stand on no chain, except those that
 a change uses, named by --used (its list of used spares), which must.
+
+--west adds top ports that belong on the west edge, and each --pin-layer
+names the layer of the pins that match its pattern, which must match one pin
+at least. --reference holds the design to an earlier layout of the same
+level: every block macro at the same place in the same orientation, none
+added, and every signal pin of the earlier layout at the same place on the same
+edge and layer. Pins that the earlier layout lacks are listed and not judged
+there.
 
 The abstract level compares a block's LEF with its final DEF and GDS: SIZE
 against the die, the OVERLAP obstruction against the DEF's outline and the
@@ -357,7 +366,7 @@ def pin_side(point, die):
     return side if gaps[side] < 1.0 else "inside"
 
 
-def check_pins(report, level, design):
+def check_pins(report, level, design, west=()):
     wrong = []
     signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
     for name, pin in sorted(signal.items()):
@@ -370,7 +379,7 @@ def check_pins(report, level, design):
             if want != "north" and pin["layer"] != PIN_LAYER:
                 wrong.append(f"{name} on {pin['layer']}")
         else:
-            want = "west" if matches(name, TOP_WEST) else "north" if matches(name, TOP_NORTH) else "none"
+            want = "west" if matches(name, TOP_WEST + list(west)) else "north" if matches(name, TOP_NORTH) else "none"
         if side != want:
             wrong.append(f"{name} {side}, not {want}")
     report.item("pin_sides", not wrong, f"{len(signal)} pins" + ("; " + ", ".join(wrong[:6]) if wrong else ""))
@@ -388,6 +397,67 @@ def check_pins(report, level, design):
     count = sum(1 for name in signal if name.startswith(("west_in", "west_out")))
     report.item("exchange_offsets", not unmatched and count > 0,
                 f"{count} west pins with east twins" + ("; unmatched " + ", ".join(unmatched[:6]) if unmatched else ""))
+
+
+def check_pin_layers(report, design, pin_layers):
+    wrong = []
+    counts = []
+    for pattern, layer in pin_layers:
+        found = {name: pin for name, pin in design["pins"].items() if matches(name, [pattern])}
+        counts.append(f"{sum(pin['layer'] == layer for pin in found.values())} of {len(found)} {pattern} on {layer}")
+        if not found:
+            wrong.append(f"no pin matches {pattern}")
+        wrong += [f"{name} on {pin['layer']}" for name, pin in sorted(found.items()) if pin["layer"] != layer]
+    report.item("pin_layers", not wrong, ", ".join(counts) + ("; " + ", ".join(wrong[:6]) if wrong else ""))
+
+
+def check_reference(report, design, lef, reference_path):
+    reference = read_def(reference_path)
+
+    def blocks(layout):
+        return {name: place for name, place in layout["components"].items()
+                if lef["cells"].get(place["cell"], {}).get("class", "").startswith("BLOCK")}
+
+    def same_point(a, b):
+        return a is not None and b is not None and abs(a[0] - b[0]) < 1e-3 and abs(a[1] - b[1]) < 1e-3
+
+    old, new = blocks(reference), blocks(design)
+    wrong = [f"{name} missing" for name in sorted(set(old) - set(new))]
+    wrong += [f"{name} added" for name in sorted(set(new) - set(old))]
+    for name in sorted(set(old) & set(new)):
+        was, now = old[name], new[name]
+        if now["cell"] != was["cell"]:
+            wrong.append(f"{name} is {now['cell']}, was {was['cell']}")
+        elif not same_point(now["at"], was["at"]) or now["orient"] != was["orient"]:
+            wrong.append(f"{name} at {now['at']} {now['orient']}, was {was['at']} {was['orient']}")
+    report.item("reference_macros", bool(old) and not wrong,
+                f"{len(old)} macros of {os.path.basename(reference_path)}"
+                + ("; " + ", ".join(wrong[:6]) if wrong else " at their places and orientations"))
+
+    def signal_pins(layout):
+        return {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+    old, new = signal_pins(reference), signal_pins(design)
+    wrong = [f"{name} missing" for name in sorted(set(old) - set(new))]
+    moved = []
+    for name in sorted(set(old) & set(new)):
+        was, now = old[name], new[name]
+        was_side = pin_side(was["at"], reference["die"]) if was["at"] else None
+        now_side = pin_side(now["at"], design["die"]) if now["at"] else None
+        if now["layer"] != was["layer"] or now_side != was_side:
+            wrong.append(f"{name} {now_side} on {now['layer']}, was {was_side} on {was['layer']}")
+        elif not same_point(now["at"], was["at"]):
+            moved.append((abs(now["at"][0] - was["at"][0]) + abs(now["at"][1] - was["at"][1]), name))
+            wrong.append(f"{name} moved")
+    added = sorted(set(new) - set(old))
+    detail = f"{len(old)} signal pins of {os.path.basename(reference_path)}"
+    detail += "; " + ", ".join(wrong[:6]) if wrong else " at their places on their edges and layers"
+    if moved:
+        distance, name = max(moved)
+        detail += f", {len(moved)} moved along their edge (at most {distance:.2f} um, {name})"
+    if added:
+        detail += f", {len(added)} new: " + ", ".join(added[:6])
+    report.item("reference_pins", bool(old) and not wrong, detail)
 
 
 def check_notch(report, notch, design, lef):
@@ -766,7 +836,8 @@ def check_abstract(def_path, lef_path, gds_path, pending=()):
     return report
 
 
-def check(level, def_path, lef_paths, config_paths, pending=(), final=False, used=None):
+def check(level, def_path, lef_paths, config_paths, pending=(), final=False, used=None, west=(), pin_layers=(),
+          reference=None):
     lef = read_lef(lef_paths)
     design = read_def(def_path)
     config = settings(config_paths)
@@ -776,8 +847,12 @@ def check(level, def_path, lef_paths, config_paths, pending=(), final=False, use
         check_utilization(report, design, lef, config, final)
     else:
         check_notch(report, notch, design, lef)
-    check_pins(report, level, design)
+    check_pins(report, level, design, west)
+    if pin_layers:
+        check_pin_layers(report, design, pin_layers)
     macros = check_macros(report, design, lef, notch)
+    if reference:
+        check_reference(report, design, lef, reference)
     if level == "top":
         check_sram_pairs(report, design, macros)
         check_tile_channels(report, macros, lef)
@@ -1020,6 +1095,12 @@ def main():
     parser.add_argument("--final", action="store_true", help="a routed DEF: report the tile's utilization only")
     parser.add_argument("--used", metavar="FILE", help="spares that a change uses (name master function), "
                         "whose flops must stand on a chain")
+    parser.add_argument("--west", action="append", default=[], metavar="PATTERN",
+                        help="a further top port that belongs on the west edge")
+    parser.add_argument("--pin-layer", action="append", nargs=2, default=[], metavar=("PATTERN", "LAYER"),
+                        help="pins matching PATTERN must stand on LAYER, and one pin at least must match")
+    parser.add_argument("--reference", metavar="DEF", help="an earlier layout whose macros and signal pins "
+                        "the design keeps")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
     if args.self_test:
@@ -1037,7 +1118,8 @@ def main():
         return 1 if report.failed else 0
     lefs = args.lef or [os.path.join(KIT, "sg13g2_tech.lef"), os.path.join(KIT, "sg13g2_stdcell.lef"),
                         os.path.join(KIT, SRAM + ".lef")] + (["build/tile/ddn_tile.lef"] if args.level == "top" else [])
-    missing = [path for path in [args.def_path] + lefs + args.config if not os.path.exists(path)]
+    missing = [path for path in [args.def_path] + lefs + args.config + ([args.reference] if args.reference else [])
+               if not os.path.exists(path)]
     if missing:
         print(f"FAIL floorplan of {args.level}: no file {', '.join(missing)}")
         return 1
@@ -1045,7 +1127,8 @@ def main():
     if args.used:
         with open(args.used) as handle:
             used = {line.split()[0] for line in handle.read().splitlines()[1:] if line.strip()}
-    report = check(args.level, args.def_path, lefs, args.config, read_pending(args.pending), args.final, used)
+    report = check(args.level, args.def_path, lefs, args.config, read_pending(args.pending), args.final, used,
+                   args.west, args.pin_layer, args.reference)
     verdict = "FAIL" if report.failed else "OPEN" if report.open else "PASS"
     print(f"{verdict} floorplan of {args.level}: {len(report.failed)} checks failed, {len(report.open)} pending")
     return 1 if report.failed else 0

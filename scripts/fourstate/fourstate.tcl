@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 
 proc usage {} {
-  puts stderr {usage: tclsh scripts/fourstate/fourstate.tcl [-replace FILE.sv]... OUTDIR SIMULATOR [WORD...]
+  puts stderr {usage: tclsh scripts/fourstate/fourstate.tcl [-replace FILE.sv]... [-bench FILE.sv] OUTDIR SIMULATOR [WORD...]
 
 Simulates ddn_top in four states from an unknown start, with both resets falling before the clocks
 start and released at their minimum length. It fails if s_axis_tready, m_axis_tvalid, m_axis_tlast,
@@ -9,6 +9,7 @@ m_axis_tuser, hreadyout, hresp or irq is unknown at an edge of either clock once
 domain has been released. Two frames, a marker mismatch that raises irq and each reset alone in
 mid-traffic follow the first reset. SIMULATOR and its WORDs run the simulation, with the file list
 added as -f OUTDIR/files.f. Each -replace FILE.sv takes the place of the RTL file of the same name.
+-bench FILE.sv takes the place of the bench, for a top whose ports differ.
 
 A failing input: a copy of rtl/top/ddn_regs.sv whose STATUS.ERROR flag has lost its reset (its
 always_ff without the hresetn clause) leaves irq unknown once CTRL.IRQ_EN is written:
@@ -17,8 +18,13 @@ always_ff without the hresetn clause) leaves irq unknown once CTRL.IRQ_EN is wri
 }
 
 set replacements {}
-while {[llength $argv] > 1 && [lindex $argv 0] eq "-replace"} {
-  lappend replacements [file normalize [lindex $argv 1]]
+set bench scripts/fourstate/fourstate_tb.sv
+while {[llength $argv] > 1 && [lindex $argv 0] in {-replace -bench}} {
+  if {[lindex $argv 0] eq "-bench"} {
+    set bench [lindex $argv 1]
+  } else {
+    lappend replacements [file normalize [lindex $argv 1]]
+  }
   set argv [lrange $argv 2 end]
 }
 if {[llength $argv] < 2} {
@@ -46,7 +52,7 @@ set files [concat $rtl [list \
   $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_udp.v \
   $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-  scripts/fourstate/fourstate_tb.sv]]
+  $bench]]
 
 file mkdir $out_dir
 set list [open $out_dir/files.f w]
