@@ -56,14 +56,17 @@ top-floorplan-check: top-final
 	$(PYTHON_EXE) scripts/check_floorplan.py top $(BUILD)/top/6_final.def --config flow/top/config.mk
 
 # Every level from RTL to GDS, release 1.2's ECO on the routed top, release 1.3's spare cells on the
-# routed tile and ECO top, release 1.4's metal-only change on the 1.3 top, the project's own checks,
-# then the sign-off of the tile, of the 1.1 top, of the ECO top, of the two spare levels and of the
-# metal-only top, each with its hand-off constraints read back against it.
+# routed tile and ECO top, release 1.4's metal-only change on the 1.3 top, release 1.5's new top with
+# the memory test, the project's own checks, then the sign-off of the tile, of the 1.1 top, of the ECO
+# top, of the two spare levels, of the metal-only top and of the 1.5 top, each with its hand-off
+# constraints read back against it, and the 1.5 top's power and drop on a memory test's activity.
 # The constraints select their mode from DDN_MODE (func or shift), as the sign-off configurations set it.
 signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test \
     top-floorplan-check top-antenna-strict antenna-self-test inside-check eco-checks eco-inside-check \
     spare-final spare-check spare-check-failing spare-checks \
-    metal-final metal-pictures metal-inside-check metal-checks metal-antenna-strict
+    metal-final metal-pictures metal-inside-check metal-checks metal-antenna-strict \
+    mbist-final mbist-picture mbist-inside-check mbist-fault-check mbist-fault-netlist-check mbist-fault-final-check \
+    mbist-checks mbist-enable-timing mbist-antenna-strict
 	signoff run signoff/ddn_tile.toml
 	signoff run signoff/ddn_top.toml
 	$(MAKE) handoff-sdc-check
@@ -74,6 +77,8 @@ signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check
 	$(MAKE) spare-handoff-sdc-check spare-margins
 	signoff run signoff/ddn_top_metal.toml
 	$(MAKE) metal-handoff-sdc-check metal-margins
+	signoff run signoff/ddn_top_mbist.toml --release
+	$(MAKE) mbist-handoff-sdc-check mbist-test-power
 
 # The spare check of each 1.3 level, which also lists every spare for later metal changes, and the
 # check seen to fail on a copy of the tile with one cluster taken out.
@@ -127,3 +132,13 @@ antenna-self-test: $(ANTENNA)/strict.drc
 	$(PYTHON_EXE) scripts/antenna_markers.py --bad-layout $(ANTENNA)/self_test/bad.gds
 	$(call strict_antenna,$(ANTENNA)/self_test/bad.gds,bad,$(ANTENNA)/self_test/bad.lyrdb,$(ANTENNA)/self_test/bad.log)
 	! $(PYTHON_EXE) scripts/antenna_markers.py $(ANTENNA)/self_test/bad.lyrdb --limit $(ANTENNA_RATIO_LIMIT)
+
+# Power and static drop of the 1.5 top on the activity of a memory test, by sign-off's own analysis on
+# the window of the test (signoff/ddn_top_mbist_test.toml), judged against the top's drop limit.
+MBIST_TEST_POWER := $(BUILD)/mbist-power
+.PHONY: mbist-test-power
+mbist-test-power: $(BUILD)/mbist/6_final.odb $(MBIST_SRC)/patched.sha1
+	signoff run signoff/ddn_top_mbist_test.toml --only power,ir --out $(MBIST_TEST_POWER) | tee $(MBIST_TEST_POWER).log
+	grep -q '^PASS  power' $(MBIST_TEST_POWER).log
+	grep -q '^PASS  ir' $(MBIST_TEST_POWER).log
+	grep '^figures:' $(MBIST_TEST_POWER).log
