@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, and M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, and N1 to N4 those of the review of release 1.4's result. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -275,3 +275,48 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - The interface specification and the integration notes state the condition, and the bench runs that driver.
      - run ``protocol`` of the patched testbench (a ``CTRL`` = 0xFFFFFFFF driver, ``irq`` high after clearing ``ERROR`` alone, low after clearing ``DISCARD``) (runs/20)
+   * - B1
+     - With ``m_axis_tready`` low through a drain, the output buffer ends with three results waiting and ``m_axis_tvalid`` high while the pipeline is empty, so a test start is taken. Holding ``m_axis_tvalid`` low during the test would withdraw a raised TVALID before its transfer, against the AXI4-Stream rule.
+     - high
+     - Only the feeder stops during a test. The collector and its output buffer keep draining under the normal handshake.
+     - run ``gate`` (three results held through a test started by the port, two more into a ``START`` test and released during it, ``m_axis_tvalid`` never falling before its transfer) (runs/22)
+   * - B2
+     - With the fabric copy loaded only on a done toggle, a ``START`` after test A reads ``BUSY`` = 0 and ``DONE`` = 1 with A's result for about 11 us, and a poll returns a stale pass. A refused start sends no toggle, so ``REFUSED`` never arrives.
+     - high
+     - Busy, done, fail, the flags, a refusal event and an echo of the start request travel in the status snapshot, which is sent continuously. From a ``START`` write the registers read ``BUSY`` = 1 and ``DONE`` = 0 until a snapshot answers that request.
+     - run ``registers`` (a read right after ``START``, a poll that must never show ``DONE`` before ``mbist_done`` rose, refusals and ``REFUSED`` by lanes and set against clear), the assertion that ``BUSY`` and ``DONE`` never read 1 together (runs/22)
+   * - B3
+     - After one test the done toggle is 1, ``hresetn`` resets the fabric's reference to 0 and the old result loads again three ``hclk`` later. ``rst_n`` during a third test finds the toggle at 0, and the registers keep test 2's ``DONE`` while ``mbist_done`` is 0.
+     - medium
+     - As B2: the snapshot follows the compute side after either reset, and ``hresetn`` clears the fabric copies until the next one.
+     - runs ``resets`` and ``reset_min`` (``hresetn`` after one and after two tests and during one, ``rst_n`` during a test after one and after four tests and during the third, both resets together, at the minimum lengths) (runs/22)
+   * - B4
+     - A bit whose write enable is stuck on is invisible to the full-mask March writes, and one pass with an alternating mask leaves the 32 bits that it enables unchecked for that fault. Every functional depth write is masked, so such a die corrupts depths in the field.
+     - medium
+     - A second mask pass with the phase inverted (192 accesses, the test 1,664 accesses in all).
+     - the fault bench's ``faults=enable`` run (a stuck-on write enable at an even and an odd bit of every macro, each flag alone) (runs/22)
+   * - B5
+     - A fault that only the last read sees (for instance a coupling from word 62 into bit 5 of word 63 in the fourth March element, seen by the final r0 of word 63) sets its flag at E + 2 and reaches the controller at E + 3, after a ``DONE`` raised when the sequencer ends.
+     - medium
+     - ``DONE`` rises four edges after the last access, once the last read has passed the read register, the comparator, the flag and the collection register.
+     - the fault bench's ``faults=last`` run (a bit of word 63 flipped after the second-last access in every macro), the bench's check of 1,670 cycles (runs/22)
+   * - N1
+     - The frozen exception of the 1.4 top named every spare flop and every spare ``buf_4`` (387 cells) for the seven that changed, so a wrong clock connection on an unused spare would have passed.
+     - medium
+     - The exception names the seven cells, and the 1.4 top was signed off again.
+     - sign-off of ``ddn_top_metal`` with ``--release``, frozen PASS with 7 changes allowed (runs/22)
+   * - N2
+     - The clean-clone ``make signoff`` of release 1.4 ended with status 2 in its last step, and the fix was checked only in the same build.
+     - medium
+     - The clean-clone ``make signoff`` of this release must end with status 0 on the commit that the README names. ``make signoff`` now also builds and signs off the 1.5 top and ends on its constraint read-back.
+     - open: the clean-clone run of release 1.5 was stopped before its end, and the read-back of the 1.5 hand-off fails by 0.045 ps (runs/22)
+   * - N3
+     - After release 1.4 the register block stood 360 um from a complete cluster and 1,611 cells were beyond 150 um.
+     - low
+     - The 1.5 top places its spare clusters before the clock tree and holds every functional cell, the register block's included, within 150 um of a complete cluster.
+     - ``mbist-spare-check`` on the 1.5 top (runs/22)
+   * - N4
+     - ``ERRORS``' saturation at 255 was untested, and the discard latency bound only sampled.
+     - low
+     - Tests of both.
+     - run ``protocol`` (258 errors, ``ERRORS`` held at 255 and ``ERROR`` set again after it; the latency swept over 20 phases of ``hclk`` and 24 offsets) (runs/22)

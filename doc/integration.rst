@@ -27,6 +27,17 @@ Release 1.4 adds ``STATUS.DISCARD`` and ``CTRL.DISCARD_IRQ_EN``, and ``irq`` gai
 
 Release 1.4 is made in the metal layers alone from spare cells of the 1.3 top (see the Ophicleide-DDN specification, Discard interrupt of release 1.4). Every cell, fill cell included, stands where it stood in 1.3 with its master, and the outline, pins, power grid, TopMetal1 and TopMetal2 are unchanged, so an SoC floorplan built for 1.3 takes 1.4 as it stands, and only eight masks change: Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (``ddn_top/ddn_top_masks.txt`` of the hand-off lists every layer). Every front-end layer, Metal1, TopVia1, TopMetal1, TopVia2 and TopMetal2 are those of 1.3. The tile and its views are those of 1.3. ``make metal-handoff`` builds the top's views of 1.4 into ``build/handoff-metal``, in the same files as below, and ``ddn_top/ddn_top_spares.txt`` lists every spare with the function of each used one. The mean clock arrivals at the port registers are 2.67, 1.71 and 1.17 ns on ``clk`` at the slow, typical and fast corner, and 0.47, 0.30 and 0.20 ns on ``hclk``, as in 1.2 and 1.3 (sign-off of runs/20); each corner's SDC of the 1.4 hand-off names its own reference register and goes with the 1.4 netlist and parasitics. The scan chains that took the new registers are longer: chains 24 to 30 hold 689 to 705 flops and chain 31 holds 296 (the 1.4 hand-off netlist gives the order).
 
+Release 1.5
+===========
+
+Release 1.5 adds a memory test of the 36 SRAMs, the registers ``MBIST_CTRL``, ``MBIST_STATUS``, ``MBIST_FAIL0`` and ``MBIST_FAIL1`` at 0x30 to 0x3C, and three ports on the west edge, ``mbist_start``, ``mbist_done`` and ``mbist_fail`` (see the Ophicleide-DDN interface specification, Memory test). Software of release 1.4 that never writes 0x30 to 0x3C sees the same registers and streams. Reads of 0x30 to 0x3C return the test's state where 1.4 returned 0.
+
+An SoC test controller runs the test through the ports. It asserts ``rst_n`` for at least 4 ``clk`` cycles with ``clk`` at 7.5 ns, releases it, holds ``mbist_start`` low from before the release until at least 8 ``clk`` cycles after it, and then raises it. Right after ``rst_n`` the pipeline is empty and no frame waits, so the request is always taken. ``mbist_done`` rises at the 1,673rd or 1,674th ``clk`` edge after ``mbist_start`` rises (12.6 us), and ``mbist_fail`` is valid with it and stays until the next test or ``rst_n``. A controller that starts the test while frames run must first stop the input stream and wait for the drain, about 1,024 cycles after the last pixel of a frame. A request refused there shows only in ``MBIST_STATUS.REFUSED``, and ``mbist_done`` stays low, so the controller must bound its wait. Software starts the test by ``MBIST_CTRL.START`` and polls ``MBIST_STATUS`` until ``BUSY`` is 0, then reads ``DONE``, ``FAIL``, ``REFUSED`` and the flags. The flags name the failing macros by strip and slot. The test leaves the SRAM contents unspecified, so the next frame starts as after ``rst_n``, without earlier rows or depths.
+
+The test accesses all 36 macros in every cycle, against about 0.7 of them on average in the workload, and the block's power rises while it runs. Sign-off's power analysis on the window of a test gives 329.97 mW for the block with its tiles, 286.72 mW of it in the SRAMs, against 183.74 mW on the workload, and a static drop of 0.354% on both (runs/22).
+
+Release 1.5 is a new layout of the top, from synthesis, on release 1.1's outline with the same SRAM and tile places and pins, and the three test ports added on the west edge among the scan ports (Metal3). An SoC floorplan built for 1.1 takes the 1.5 top with the three added pins. The tile and its views are those of release 1.3. ``make mbist-handoff`` builds the top's views of 1.5 into ``build/handoff-mbist``, in the same files as below, with the 1.3 tile's views and a list of the top's spares. The mean clock arrivals at the port registers are 2.72, 1.72 and 1.15 ns on ``clk`` at the slow, typical and fast corner, and 0.55, 0.35 and 0.23 ns on ``hclk`` (sign-off of runs/22). The scan chains hold 760 to 764 flops on ``clk`` (chains 24 to 30) and 340 on ``hclk`` (chain 31), and the 1.5 hand-off netlist gives their order.
+
 Hand-off views
 ==============
 

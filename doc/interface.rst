@@ -173,6 +173,24 @@ Ports
      - chain
      - west
      - scan chain outputs, 0 while ``scan_en`` = 0
+   * - ``mbist_start``
+     - in
+     - 1
+     - async
+     - west
+     - a rising edge starts the memory test (release 1.5)
+   * - ``mbist_done``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - memory test done (release 1.5)
+   * - ``mbist_fail``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - memory test found a fault (release 1.5)
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -214,7 +232,7 @@ The slave takes a transfer in its address phase when ``hsel``, ``hready`` and ``
    * - 2 (word) and above
      - all four lanes
 
-Offsets 0x30 to 0xFFC are unmapped (0x2C too in releases 1.0 and 1.1). They read 0 and ignore writes. Bits that no field occupies read 0 and ignore writes, and writes to read-only fields are ignored.
+Offsets 0x40 to 0xFFC are unmapped (0x30 to 0x3C too before release 1.5, and 0x2C in releases 1.0 and 1.1). They read 0 and ignore writes. Bits that no field occupies read 0 and ignore writes, and writes to read-only fields are ignored.
 
 Registers
 ---------
@@ -290,6 +308,26 @@ All registers are reset by ``hresetn``, and the reset values are those read in t
      - [10:0] minimum range in whole bins (release 1.2)
      - 0x00000000
      - RW
+   * - 0x30
+     - ``MBIST_CTRL``
+     - [0] ``START``, write 1 to request a memory test (release 1.5)
+     - reads 0
+     - WO
+   * - 0x34
+     - ``MBIST_STATUS``
+     - [0] ``BUSY``, [1] ``DONE``, [2] ``FAIL``, [3] ``REFUSED`` (release 1.5)
+     - 0x00000000
+     - [3] RW1C, [2:0] RO
+   * - 0x38
+     - ``MBIST_FAIL0``
+     - [31:0] fail flags of macros 0 to 31 (release 1.5)
+     - 0x00000000
+     - RO
+   * - 0x3C
+     - ``MBIST_FAIL1``
+     - [3:0] fail flags of macros 32 to 35 (release 1.5)
+     - 0x00000000
+     - RO
 
 ``TAP0`` to ``TAP8`` are the tap weights of the 3 x 3 window in row-major order, ``TAP4`` being the centre. Their defaults form the kernel 1 2 1, 2 4 2, 1 2 1.
 
@@ -342,6 +380,83 @@ Interrupt
 ``ERROR`` is set by an error flag carried in each status update, not by a change of ``ERRORS``, so it is set again after ``ERRORS`` has saturated at 255. ``DISCARD`` is set in the same way by a discard flag, not by a change of ``DISCARDS``, so it is set again after ``DISCARDS`` has saturated at 65535. An error or a discard that occurs while ``hresetn`` is low, or just before, can be lost from ``ERROR`` or ``DISCARD``, while ``ERRORS`` or ``DISCARDS`` still counts it.
 
 Compatibility of release 1.4. Software of release 1.3 that writes 0 to ``CTRL[1]``, as this map asks of bits that no field occupies, sees the same ``irq`` and the same registers, except that ``STATUS[3]`` now reads ``DISCARD``. Software that wrote 1 there, a driver that writes ``CTRL`` = 0xFFFFFFFF for instance, now enables the discard interrupt: the first discard after ``rst_n`` raises ``irq``, and a handler that clears only ``ERROR`` leaves it high.
+
+Memory test
+===========
+
+From release 1.5 the block tests its 36 SRAMs on request. The test writes and reads every bit of every macro through the macro's own test port, all 36 in parallel, and reports a fail flag for each macro. It runs on ``clk`` in functional operation (``scan_en`` and ``test_mode`` at 0) and takes exactly 1,670 ``clk`` cycles (12.5 us at 7.5 ns) from the edge at which it starts to the edge at which ``mbist_done`` rises.
+
+Starting a test
+---------------
+
+A test is requested by a write of 1 to ``MBIST_CTRL.START`` (byte lane 0), or by a rising edge of ``mbist_start``, that is a low sample followed by a high sample on ``clk`` after two synchronizer stages. A port held high through the release of ``rst_n`` requests nothing. A request made by the port starts the test at the third ``clk`` edge after the pin rises, or the fourth, and one made by a ``START`` write at the third or fourth ``clk`` edge after the ``hclk`` edge that ends its data phase.
+
+The request is taken only when no test runs and the pipeline is empty with no frame waiting, which is the state in which the block would apply a staged set: the feeder is outside a frame, no void row runs, the drain after the last frame is complete and the input buffer holds no pixel. Otherwise the request is refused, the result of the previous test stays, and ``MBIST_STATUS.REFUSED`` is set. Requests from both sources in one cycle count as one.
+
+While the test runs, ``s_axis_tready`` is low from the edge at which the test starts, and no pixel enters the pipeline. The output stream is not stopped. Results that wait in the output buffer, for instance after a drain under ``m_axis_tready`` low, leave under the normal handshake during the test. The SRAM contents are unspecified after a test, as after ``rst_n``, and the next frame gives the same output as a frame after ``rst_n``.
+
+Sequence
+--------
+
+The background B gives bit i of word a the value 0 (solid) or (i + a) mod 2 (checkerboard), and ~B is its inverse. Up runs through words 0 to 63, down through 63 to 0. The test runs March C- with a full write mask on the solid background and then on the checkerboard, 640 accesses each:
+
+up (w B), up (r B, w ~B), up (r ~B, w B), down (r B, w ~B), down (r ~B, w B), up (r B)
+
+Two mask passes follow on the solid background, p = 0 and then p = 1, 192 accesses each. Mask M\ :sub:`p` enables bit i when i mod 2 = p:
+
+up (w 0, full mask), up (w all ones under M\ :sub:`p`), up (r M\ :sub:`p`)
+
+so that every bit's write enable is seen once enabled and once disabled. Every read is compared with the expected word in the macro's wrapper, and a mismatch sets that macro's flag until the next test or ``rst_n``.
+
+.. list-table:: Test timing, in ``clk`` edges after the edge t\ :sub:`0` at which the test starts
+   :header-rows: 1
+   :widths: 20 80
+
+   * - edge
+     - event
+   * - t\ :sub:`0`
+     - ``BUSY`` rises on the compute side and ``s_axis_tready`` is low
+   * - t\ :sub:`0` + 2
+     - every macro's ``A_BIST_EN`` is 1, with no access at this edge
+   * - t\ :sub:`0` + 3
+     - first access
+   * - t\ :sub:`0` + 1666
+     - last access, the read of word 63 in the second mask pass
+   * - t\ :sub:`0` + 1667
+     - last edge with ``A_BIST_EN`` = 1, with no access
+   * - t\ :sub:`0` + 1670
+     - ``DONE``, ``FAIL`` and the flags appear, ``BUSY`` falls, ``mbist_done`` rises
+
+Results
+-------
+
+``mbist_done`` and ``mbist_fail`` are the compute side's ``DONE`` and ``FAIL``. Both are 0 from the start of a test, rise together at its end, and stay until the next test starts or ``rst_n``. ``FAIL`` is the OR of the 36 flags. Flag m is that of the macro of strip s in slot k, with m = 9s + k, k = 0 to 3 for candidate slots 0 to 3 and k = 4 to 8 for depth slots 0 to 4. ``MBIST_FAIL0`` bit m holds flags 0 to 31 and ``MBIST_FAIL1`` bit m - 32 flags 32 to 35. The flags read 0 while a test runs.
+
+The registers are copies of the compute side's state, returned with the status copies. From the edge that ends the data phase of a ``START`` write, ``MBIST_STATUS`` reads ``BUSY`` = 1, ``DONE`` = 0 and ``FAIL`` = 0, and both flag registers read 0, until a status update arrives that answers that request. The registers then follow the compute side, so a poll of ``DONE`` after ``START`` never returns the result of an earlier test. When the request was refused, they show the earlier result again, with ``REFUSED`` set. A test started from the port shows in the registers with the next status update.
+
+.. list-table:: ``MBIST_STATUS``
+   :header-rows: 1
+   :widths: 22 78
+
+   * - bit
+     - meaning
+   * - [0] ``BUSY``
+     - a test runs, or a ``START`` write waits for its answer
+   * - [1] ``DONE``
+     - the last test has ended, and ``FAIL`` and the flags hold its result
+   * - [2] ``FAIL``
+     - the last test found at least one fault
+   * - [3] ``REFUSED``
+     - sticky, set by every refused request that the compute side reports after the first status update following ``hresetn``, and cleared by writing 1 to it. A set and a clear at the same edge leave it set.
+
+A ``START`` written while an earlier one is still unanswered joins it, and one test or refusal answers both. A ``START`` written after the answer has arrived but while the request handshake is still closing waits and is sent once it has closed.
+
+Resets
+------
+
+``rst_n`` ends a running test at once and clears ``DONE``, ``FAIL`` and the flags on the compute side, which the next status update carries to the registers. It never starts a test. A ``START`` that has not been answered when ``rst_n`` is asserted, or that reaches the compute side while ``rst_n`` is low, is answered by the reset itself: no test and no refusal, and the registers show ``BUSY`` = 0 and ``DONE`` = 0.
+
+``hresetn`` clears ``MBIST_STATUS`` and the flag registers until the next status update, which loads ``BUSY``, ``DONE``, ``FAIL`` and the flags again. A refusal reported in that first update is dropped, since the update may repeat one taken before the reset. A test keeps running through ``hresetn``. A ``START`` written at least one ``hclk`` cycle before ``hresetn`` is asserted is answered exactly once, one written in the last cycle before it may or may not start a test, and one written in the cycle in which ``hresetn`` is asserted is lost.
 
 Input stream
 ============
@@ -471,6 +586,16 @@ Requests that meet
      - not accepted, ``s_axis_tready`` is low
    * - ``rst_n`` and ``hresetn`` asserted or released in the same cycle
      - as for each alone, in either order
+   * - a memory test request during a frame, a void row, the drain, with a pixel in the input buffer, or while a test runs
+     - refused, ``REFUSED`` is set and the previous result stays (release 1.5)
+   * - a rising edge of ``mbist_start`` and a ``START`` write reaching the compute side in the same cycle
+     - one test, or one refusal (release 1.5)
+   * - ``START`` written again before the first is answered
+     - joins it, one answer for both (release 1.5)
+   * - a pixel offered while a memory test runs
+     - not accepted, ``s_axis_tready`` is low until the test has ended (release 1.5)
+   * - ``m_axis_tready`` low while a memory test runs
+     - waiting results stay in the output buffer and leave when it rises, in order (release 1.5)
 
 Tile ports
 ==========

@@ -1337,6 +1337,94 @@ Bounds
 
 The first run gave 69 nets rerouted, and the bound does not move afterwards.
 
+Memory test of release 1.5
+==========================
+
+Release 1.5 adds a memory built-in self-test of the 36 SRAMs (see the Ophicleide-DDN interface specification, Memory test) and lays the top out anew from its sources. The change is the patch ``eco/mbist``, applied after ``eco/min_range`` and ``eco/discard_irq`` to a copy of the sources (``make mbist-source``). The tile and its views are those of release 1.3. ``make mbist-final`` builds the 1.5 top from synthesis, and ``signoff/ddn_top_mbist.toml`` signs it off with the top's limits, the test ports' budgets and release 1.1's outline.
+
+Structure
+---------
+
+The test drives each macro through its own BIST port, which the macro multiplexes inside, so the functional paths into the SRAMs keep their logic and timing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - unit
+     - clock
+     - function
+   * - ``mbist`` (``ddn_mbist``)
+     - ``clk``
+     - port synchronizer and edge register, start and refusal, sequencer (phase, element, operation, word), commands to the staging groups, flag collection, result registers and the ``mbist_done`` and ``mbist_fail`` registers
+   * - ``west_stage``, ``east_stage``, ``notch_stage`` (``ddn_mbist_stage``)
+     - ``clk``
+     - one for each SRAM column. Registers the BIST enable, the three access enables, the address and the even and odd data and mask bits, each of which drives one net to every macro of the column, and delays the read capture, the compare strobe and the expected word to the read register's output.
+   * - ``sram`` (``ddn_sram_64x64``), 36
+     - ``clk``
+     - the read register's clock gate also opens on a capture, a 64-bit comparator at the read register's output, and a sticky fail flag cleared at the start of a test
+   * - ``config_sync``, ``regs``, ``feeder``
+     - both
+     - the start request to ``clk``, the result in the status snapshot, the four registers, and the feeder's hold during a test
+
+The columns follow the SRAM places of release 1.1. The west column holds strip 0 and candidate slots 0 to 3 and depth slots 0 and 1 of strip 1, the east column candidate slots 0 to 2 of strip 3, strip 2 and depth slots 2 to 4 of strip 1, and the column under the notch candidate slot 3 and depth slots 0 to 4 of strip 3.
+
+The sequencer issues one command a cycle. A command passes the staging register and reaches the macro pins one cycle later, so the macros see the first access at t\ :sub:`0` + 3 and the last at t\ :sub:`0` + 1666. A read's data is registered at the next edge, compared at the read register's output and sets the flag at the edge after that. The flags are collected in one register stage in the controller, and ``DONE`` loads one edge later, at t\ :sub:`0` + 1670. The tail of four edges after the last access is fixed, so a fault that only the last read sees still reaches ``FAIL``. The functional read path is untouched, and ``A_DOUT`` keeps the read register as its only load.
+
+The data and mask inputs of a macro take two nets each, even bits and odd bits, which is all that the solid and checkerboard backgrounds and the alternating masks need. The expected word is the same two bits delayed by two cycles.
+
+Crossing
+--------
+
+A ``START`` write raises ``config_sync.mbist_req`` on ``hclk``, which reaches ``clk`` through a two-flop synchronizer that ``rst_n`` does not reset, and the compute side takes a request on its rising edge. The status snapshot grows from 27 to 68 bits. Bit 27 is busy, 28 done, 29 fail, 30 to 65 the flags, 66 a refusal event and 67 an echo of the last request answered. The fabric side drops ``mbist_req`` when the echo answers it, and the handshake closes when the echo returns to its rest value. Between the ``START`` write and the snapshot that answers it, the fabric side shows ``BUSY`` = 1, ``DONE`` = 0, ``FAIL`` = 0 and zero flags. The new snapshot bits cross as the others do: they are held while the toggle is unanswered and read only on the synchronized toggle.
+
+A start is taken only in the state in which the feeder would apply a staged set, and while the test runs the feeder holds ``s_axis_tready`` low and issues no step. The banks then make no functional access, so the macros' internal clock multiplexers switch between the same clock with no access on either side of the switch. The collector and its output buffer are not touched.
+
+Timing of the test port
+-----------------------
+
+``A_BIST_CLK`` is on the same net as ``A_CLK``. The kit's Liberty gives the BIST inputs setup and hold arcs on ``A_BIST_CLK``, like the functional inputs, and ``A_BIST_EN`` no arc. ``constraints/ddn_top_mbist.sdc`` therefore bounds the paths to the 36 ``A_BIST_EN`` pins by a maximum delay of one ``clk`` period, so that the enable of every macro settles within the cycle in which it changes, a cycle ahead of the first access and after the last.
+
+Resets and scan
+---------------
+
+Every new register is reset by the synchronized ``rst_n``, except the two stages of the port synchronizer and of the request synchronizer, which keep their state through it so that a port or request held high starts nothing after the reset. The new registers are on the top's ``clk`` chains. In shift the BIST enables may toggle, and no scan test depends on SRAM contents.
+
+Layout of the 1.5 top
+---------------------
+
+The 1.5 top is laid out from synthesis by ``flow/mbist``, on release 1.1's floorplan: the same L, SRAM and tile places and orientations, power grid and clock structure, and release 1.1's 261 signal pins at their places, read from the 1.1 top's final DEF. The three test ports are placed by the flow on the west edge, on Metal3, among the scan ports.
+
+The test's parts are placed from the data flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - part
+     - place
+     - reason
+   * - controller ``mbist``
+     - a fence of 165 x 45 um in the gap between the two west columns, where it meets the port band
+     - the start request, the port and the feeder's state arrive from below, and the flags of both west columns from above
+   * - ``west_stage``, ``east_stage``
+     - a fence at their column's mid-height, 60 um beyond the end of the middle channel, in the gap between the columns
+     - the staging nets run the shortest way to both ends of the column
+   * - ``notch_stage``
+     - a fence at mid-height in the corridor west of the notch column
+     - the strip east of that column carries bank 3's read data
+   * - staging net buffers
+     - one in each SRAM channel, mid-channel, on every staging net
+     - the column's macros face their channels, and trees that entered a channel from both ends overflowed its mouths
+   * - hold padding of the BIST inputs
+     - right after each staging register, ahead of the channel buffers
+     - the macros' input hold (up to 1.05 ns at slow) is padded once for each net, not at each of up to 480 pins
+   * - comparators
+     - the cone of each wrapper's fail flag, among its read registers inside the channel that the macro faces
+     - the compare reads all 64 read register bits, and gates on the far side of a macro cost up to 2 ns of setup (runs/21)
+
+The notch wrappers' read registers and comparators stand in a band of rows in the west part of their channel, so that their read data leaves westward. Spare clusters of release 1.3's mix (``flow/spare/cluster.txt``) are placed by the flow after global placement and before the clock tree, at sites laid out as in release 1.3 for a reach of 135 um, 15 um short of the specification's 150 um, for the clock buffers, hold padding and antenna diodes that come later (the tiles' diodes are counted by stand-ins). They are fixed once placed. Synchronizer first-stage nets are kept from repair, so that each first stage drives its second stage alone.
+
 Cells and throughput
 ====================
 
@@ -1361,7 +1449,7 @@ tiles. Trial synthesis set the planned size, and the limits stay at twice the es
      - 15,000
      - 15,400, 5,000 flops
      - 30,000
-     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 29,916 placed in release 1.1 (37,869 in 1.0); 15,743 at synthesis and 30,163 placed in release 1.2; 33,130 placed in release 1.3 with its 2,967 spare and tie cells
+     - 15,539 at synthesis, 5,102 flops, 2,044 of them SRAM read registers, 14,851 without buffers and ties; 29,916 placed in release 1.1 (37,869 in 1.0); 15,743 at synthesis and 30,163 placed in release 1.2; 33,130 placed in release 1.3 with its 2,967 spare and tie cells; 20,154 at synthesis and 40,896 placed in release 1.5 with the memory test and 3,956 spare and tie cells
    * - all levels, four tiles and the top
      - 79,000
      - 64,600
