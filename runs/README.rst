@@ -249,6 +249,26 @@ run stands beside this table.
      - 0
      - 647,989
      - `20-signoff-1.4.rst`_
+   * - 21
+     - top 1.5
+     - new layout from synthesis with the memory test, placement and global-route trials; timing and layout groups PASS, ``rtl`` FAIL on an older netlist
+     - +0.998
+     - 0
+     - +0.062
+     - 1 cell, 1 track
+     - 0
+     - 753,156
+     - `21-mbist-first-runs.rst`_
+   * - 22
+     - top 1.5
+     - 1.1 pins kept; whole sign-off, PASS; own checks, read-back FAIL by 0.045 ps
+     - +0.674
+     - 0
+     - +0.045
+     - 2 cells, 1 track
+     - 0
+     - 750,810
+     - `22-signoff-1.5.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -270,3 +290,5 @@ run stands beside this table.
 .. _18-signoff-1.3.rst: 18-signoff-1.3.rst
 .. _19-metal-first-run.rst: 19-metal-first-run.rst
 .. _20-signoff-1.4.rst: 20-signoff-1.4.rst
+.. _21-mbist-first-runs.rst: 21-mbist-first-runs.rst
+.. _22-signoff-1.5.rst: 22-signoff-1.5.rst
