@@ -105,6 +105,10 @@ register, ahead of these buffers (34 registers, about 45 delay cells). The compa
 cone of each wrapper's fail flag and placed among their read registers inside the channel that the
 macro faces: 95.5% of their cells are in the channel, 13 um from the nearest read register on average.
 
+``make mbist-picture`` draws the placed and the routed top with these parts marked (controller green,
+staging groups and their buffers yellow, comparators cyan, spares magenta); the routed one of runs/22 is
+``doc/images/ddn_top_mbist.png``.
+
 Global routing
 --------------
 
