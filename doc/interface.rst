@@ -393,7 +393,7 @@ A test is requested by a write of 1 to ``MBIST_CTRL.START`` (byte lane 0), or by
 
 The request is taken only when no test runs and the pipeline is empty with no frame waiting, which is the state in which the block would apply a staged set: the feeder is outside a frame, no void row runs, the drain after the last frame is complete and the input buffer holds no pixel. Otherwise the request is refused, the result of the previous test stays, and ``MBIST_STATUS.REFUSED`` is set. Requests from both sources in one cycle count as one.
 
-While the test runs, ``s_axis_tready`` is low from the edge at which the test starts, and no pixel enters the pipeline. The output stream is not stopped. Results that wait in the output buffer, for instance after a drain under ``m_axis_tready`` low, leave under the normal handshake during the test. The SRAM contents are unspecified after a test, as after ``rst_n``, and the next frame gives the same output as a frame after ``rst_n``.
+``s_axis_tready`` is low in the cycle before the edge at which the test starts and until ``mbist_done`` rises, so no pixel enters the pipeline during the test. The output stream is not stopped. Results that wait in the output buffer, for instance after a drain under ``m_axis_tready`` low, leave under the normal handshake during the test. The SRAM contents are unspecified after a test, as after ``rst_n``, and the next frame gives the same output as a frame after ``rst_n``.
 
 Sequence
 --------
