@@ -366,9 +366,18 @@ def pin_side(point, die):
     return side if gaps[side] < 1.0 else "inside"
 
 
+def signal_pins(layout):
+    return {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+
+
+def block_macros(layout, lef):
+    return {name: place for name, place in layout["components"].items()
+            if lef["cells"].get(place["cell"], {}).get("class", "").startswith("BLOCK")}
+
+
 def check_pins(report, level, design, west=()):
     wrong = []
-    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    signal = signal_pins(design)
     for name, pin in sorted(signal.items()):
         if pin["at"] is None:
             wrong.append(f"{name} unplaced")
@@ -414,14 +423,10 @@ def check_pin_layers(report, design, pin_layers):
 def check_reference(report, design, lef, reference_path):
     reference = read_def(reference_path)
 
-    def blocks(layout):
-        return {name: place for name, place in layout["components"].items()
-                if lef["cells"].get(place["cell"], {}).get("class", "").startswith("BLOCK")}
-
     def same_point(a, b):
         return a is not None and b is not None and abs(a[0] - b[0]) < 1e-3 and abs(a[1] - b[1]) < 1e-3
 
-    old, new = blocks(reference), blocks(design)
+    old, new = block_macros(reference, lef), block_macros(design, lef)
     wrong = [f"{name} missing" for name in sorted(set(old) - set(new))]
     wrong += [f"{name} added" for name in sorted(set(new) - set(old))]
     for name in sorted(set(old) & set(new)):
@@ -434,12 +439,8 @@ def check_reference(report, design, lef, reference_path):
                 f"{len(old)} macros of {os.path.basename(reference_path)}"
                 + ("; " + ", ".join(wrong[:6]) if wrong else " at their places and orientations"))
 
-    def signal_pins(layout):
-        return {name: pin for name, pin in layout["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
-
     old, new = signal_pins(reference), signal_pins(design)
     wrong = [f"{name} missing" for name in sorted(set(old) - set(new))]
-    moved = []
     for name in sorted(set(old) & set(new)):
         was, now = old[name], new[name]
         was_side = pin_side(was["at"], reference["die"]) if was["at"] else None
@@ -447,14 +448,11 @@ def check_reference(report, design, lef, reference_path):
         if now["layer"] != was["layer"] or now_side != was_side:
             wrong.append(f"{name} {now_side} on {now['layer']}, was {was_side} on {was['layer']}")
         elif not same_point(now["at"], was["at"]):
-            moved.append((abs(now["at"][0] - was["at"][0]) + abs(now["at"][1] - was["at"][1]), name))
-            wrong.append(f"{name} moved")
+            distance = abs(now["at"][0] - was["at"][0]) + abs(now["at"][1] - was["at"][1])
+            wrong.append(f"{name} moved {distance:.2f} um along its edge")
     added = sorted(set(new) - set(old))
     detail = f"{len(old)} signal pins of {os.path.basename(reference_path)}"
     detail += "; " + ", ".join(wrong[:6]) if wrong else " at their places on their edges and layers"
-    if moved:
-        distance, name = max(moved)
-        detail += f", {len(moved)} moved along their edge (at most {distance:.2f} um, {name})"
     if added:
         detail += f", {len(added)} new: " + ", ".join(added[:6])
     report.item("reference_pins", bool(old) and not wrong, detail)
@@ -483,8 +481,7 @@ def check_notch(report, notch, design, lef):
 
 
 def check_macros(report, design, lef, notch):
-    macros = {name: place for name, place in design["components"].items()
-              if lef["cells"].get(place["cell"], {}).get("class", "").startswith("BLOCK")}
+    macros = block_macros(design, lef)
     x0, y0, x1, y1 = bounds(design["die"])
     grid = lef["grid"]
     wrong = []
