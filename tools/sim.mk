@@ -62,14 +62,32 @@ metal-inside-check: private INSIDE_TB = $(DISCARD_SRC)/tb
 metal-inside-check: private INSIDE_ARGS += +cases=$(DISCARD_SRC)/tests/cases
 metal-inside-check: $(DISCARD_SRC)/patched.sha1
 
-.PHONY: inside-check eco-inside-check metal-inside-check
-inside-check eco-inside-check metal-inside-check:
-	mkdir -p $(INSIDE_DIR)
+# release 1.5 in the same way, on the patches of all three releases
+mbist-inside-check: private INSIDE_DIR = $(MBIST)/inside
+mbist-inside-check: private INSIDE_RTL = $(MBIST_RTL)
+mbist-inside-check: private INSIDE_TB = $(MBIST_SRC)/tb
+mbist-inside-check: private INSIDE_ARGS += +cases=$(MBIST_SRC)/tests/cases
+mbist-inside-check: $(MBIST_SRC)/patched.sha1
+
+# $(1) folder, $(2) top, $(3) runs file, $(4) sources, $(5) plusargs after each run's own. A run passes on a line
+# BENCH PASS and no BENCH FAIL; a run that does not build or prints nothing fails, and so does a runs file without
+# a run.
+define bench_runs
+	mkdir -p $(1)
+	count=0; \
 	while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' '__'); \
-	  $(POPPY) sim --top ddn_tb_inside $(POPPY_OPTIONS) $(INSIDE_RTL) $(INSIDE_MODELS) $(INSIDE_TB)/ddn_tb.sv \
-	    $(INSIDE_TB)/ddn_tb_assertions.sv $(INSIDE_TB)/inside/ddn_tb_inside.sv $$args $(INSIDE_ARGS) > $(INSIDE_DIR)/$$name.log 2>&1 \
-	    && grep -q '^BENCH PASS$$' $(INSIDE_DIR)/$$name.log && ! grep -q 'BENCH FAIL' $(INSIDE_DIR)/$$name.log \
-	    || { echo "$$name: FAIL (log in $(INSIDE_DIR)/$$name.log)"; exit 1; }; \
-	  echo "$$name: $$(tail -n 1 $(INSIDE_DIR)/$$name.log)"; \
-	done < $(INSIDE_RUNS)
+	  start=$$(date +%s); \
+	  $(POPPY) sim --top $(2) $(POPPY_OPTIONS) $(4) $$args $(5) > $(1)/$$name.log 2>&1 \
+	    && grep -q '^BENCH PASS$$' $(1)/$$name.log && ! grep -q 'BENCH FAIL' $(1)/$$name.log \
+	    || { echo "$$name: FAIL (log in $(1)/$$name.log)"; exit 1; }; \
+	  echo "$$name: $$(grep -B 1 '^BENCH PASS$$' $(1)/$$name.log | head -n 1), $$(( $$(date +%s) - start )) s"; \
+	  count=$$((count + 1)); \
+	done < $(3); \
+	test $$count -gt 0 || { echo "no run in $(3)"; exit 1; }
+endef
+
+.PHONY: inside-check eco-inside-check metal-inside-check mbist-inside-check
+inside-check eco-inside-check metal-inside-check mbist-inside-check:
+	$(call bench_runs,$(INSIDE_DIR),ddn_tb_inside,$(INSIDE_RUNS),$(INSIDE_RTL) $(INSIDE_MODELS) $(INSIDE_TB)/ddn_tb.sv \
+	  $(INSIDE_TB)/ddn_tb_assertions.sv $(INSIDE_TB)/inside/ddn_tb_inside.sv,$(INSIDE_ARGS))
