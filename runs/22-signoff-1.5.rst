@@ -146,7 +146,7 @@ CI and make signoff
 -------------------
 
 CI from a clean clone with an empty HOME: 29 passed, 0 failed, in 914 s (commit 6f5538c) and in 853 s
-(commit b0c17d3). ``ddn_top_mbist`` with ``--release`` passed again on commit b0c17d3, with the read-back's row
+(commit b0c17d3) and in 751 s (commit 14d6b51). ``ddn_top_mbist`` with ``--release`` passed again on commit b0c17d3, with the read-back's row
 in ``signoff/pending`` (31 passed, record 19 of 19, 740 s). ``make
 signoff`` from a clean clone of the same commit was started and stopped after 13 minutes, since it would
 not have ended within the session and its last step is the failing read-back above; N2 stays open.
