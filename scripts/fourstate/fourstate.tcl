@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
 
 proc usage {} {
-  puts stderr {usage: tclsh scripts/fourstate/fourstate.tcl [-replace FILE.sv]... [-bench FILE.sv] OUTDIR SIMULATOR [WORD...]
+  puts stderr {usage: tclsh scripts/fourstate/fourstate.tcl [-replace FILE.sv]... OUTDIR SIMULATOR [WORD...]
 
 Simulates ddn_top in four states from an unknown start, with both resets falling before the clocks
 start and released at their minimum length. It fails if s_axis_tready, m_axis_tvalid, m_axis_tlast,
@@ -9,7 +9,9 @@ m_axis_tuser, hreadyout, hresp or irq is unknown at an edge of either clock once
 domain has been released. Two frames, a marker mismatch that raises irq and each reset alone in
 mid-traffic follow the first reset. SIMULATOR and its WORDs run the simulation, with the file list
 added as -f OUTDIR/files.f. Each -replace FILE.sv takes the place of the RTL file of the same name.
--bench FILE.sv takes the place of the bench, for a top whose ports differ.
+With DDN_MBIST defined, for the top of release 1.5, the bench also drives mbist_start, judges
+mbist_done and mbist_fail with the other outputs, and runs a memory test from the port, one from
+MBIST_CTRL ended by rst_n, and one more from the port.
 
 A failing input: a copy of rtl/top/ddn_regs.sv whose STATUS.ERROR flag has lost its reset (its
 always_ff without the hresetn clause) leaves irq unknown once CTRL.IRQ_EN is written:
@@ -19,12 +21,8 @@ always_ff without the hresetn clause) leaves irq unknown once CTRL.IRQ_EN is wri
 
 set replacements {}
 set bench scripts/fourstate/fourstate_tb.sv
-while {[llength $argv] > 1 && [lindex $argv 0] in {-replace -bench}} {
-  if {[lindex $argv 0] eq "-bench"} {
-    set bench [lindex $argv 1]
-  } else {
-    lappend replacements [file normalize [lindex $argv 1]]
-  }
+while {[llength $argv] > 1 && [lindex $argv 0] eq "-replace"} {
+  lappend replacements [file normalize [lindex $argv 1]]
   set argv [lrange $argv 2 end]
 }
 if {[llength $argv] < 2} {

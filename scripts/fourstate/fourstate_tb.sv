@@ -7,6 +7,9 @@ module fourstate_tb;
   localparam int ROWS = 2;
   localparam int FRAME_BEATS = 256 * ROWS;
   localparam int CYCLE_LIMIT = 100000;
+`ifdef DDN_MBIST
+  localparam int MBIST_CYCLE_LIMIT = 4000;
+`endif
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -40,6 +43,12 @@ module fourstate_tb;
   wire         hresp;
   wire         irq;
 
+`ifdef DDN_MBIST
+  logic        mbist_start = 1'b0;
+  wire         mbist_done;
+  wire         mbist_fail;
+`endif
+
   ddn_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -69,6 +78,11 @@ module fourstate_tb;
     .hreadyout(hreadyout),
     .hrdata(hrdata),
     .hresp(hresp),
+`ifdef DDN_MBIST
+    .mbist_start(mbist_start),
+    .mbist_done(mbist_done),
+    .mbist_fail(mbist_fail),
+`endif
     .irq(irq)
   );
 
@@ -81,6 +95,9 @@ module fourstate_tb;
   int unsigned edges_checked = 0;
   int unsigned output_beats = 0;
   logic        irq_seen = 1'b0;
+`ifdef DDN_MBIST
+  int unsigned tests_done = 0;
+`endif
 
   task automatic fail(input string message);
     $display("FOURSTATE FAIL %0.3f ns: %s", $realtime, message);
@@ -107,6 +124,11 @@ module fourstate_tb;
         fail($sformatf("unknown stream control: s_axis_tready %b, m_axis_tvalid %b, m_axis_tlast %b, m_axis_tuser %b",
                        s_axis_tready, m_axis_tvalid, m_axis_tlast, m_axis_tuser));
       end
+`ifdef DDN_MBIST
+      if ($isunknown({mbist_done, mbist_fail})) begin
+        fail($sformatf("unknown memory test status: mbist_done %b, mbist_fail %b", mbist_done, mbist_fail));
+      end
+`endif
     end
     if (fabric_released) begin
       if ($isunknown({hreadyout, hresp, irq})) begin
@@ -119,10 +141,11 @@ module fourstate_tb;
     end
   end
 
-  // random inputs while the resets are low
+  // Random inputs while the resets are low. scan_en stays low, as in functional operation: a shift
+  // during reset loads the reset values of the chain into flops that have no reset of their own and
+  // hides them from the netlist's check.
   always @(negedge clk) begin
     if (scramble_stream) begin
-      scan_en = $urandom_range(1);
       test_mode = $urandom_range(1);
       scan_in = $urandom;
       s_axis_tvalid = $urandom_range(1);
@@ -130,6 +153,9 @@ module fourstate_tb;
       s_axis_tlast = $urandom_range(1);
       s_axis_tuser = $urandom_range(1);
       m_axis_tready = $urandom_range(1);
+`ifdef DDN_MBIST
+      mbist_start = $urandom_range(1);
+`endif
     end
   end
 
@@ -220,6 +246,29 @@ module fourstate_tb;
     repeat (200) @(posedge clk);
   endtask
 
+`ifdef DDN_MBIST
+  // A start from the port is synchronized into clk by two flops, so the pulse lasts several cycles.
+  // The kit's SRAM model holds no fault, so the test must end with mbist_fail low.
+  task automatic port_test();
+    int unsigned waited = 0;
+    @(negedge clk);
+    mbist_start = 1'b1;
+    repeat (4) @(negedge clk);
+    mbist_start = 1'b0;
+    while (mbist_done !== 1'b1) begin
+      @(posedge clk);
+      waited++;
+      if (waited > MBIST_CYCLE_LIMIT) begin
+        fail($sformatf("mbist_done low %0d cycles after a start from the port", waited));
+      end
+    end
+    if (mbist_fail !== 1'b0) begin
+      fail($sformatf("mbist_fail %b after a test of fault-free memories", mbist_fail));
+    end
+    tests_done++;
+  endtask
+`endif
+
   task automatic pulse_compute_reset();
     @(negedge clk);
     rst_n = 1'b0;
@@ -237,6 +286,10 @@ module fourstate_tb;
   endtask
 
   initial begin
+`ifdef DDN_MBIST
+    logic [31:0] status;
+`endif
+
     // both resets fall with the clocks still, rst_n through the synchronizer's test bypass
     #1;
     rst_n = 1'b0;
@@ -257,6 +310,9 @@ module fourstate_tb;
         scan_en = 1'b0;
         test_mode = 1'b0;
         s_axis_tvalid = 1'b0;
+`ifdef DDN_MBIST
+        mbist_start = 1'b0;
+`endif
         @(posedge clk);
         #(1.0);
         rst_n = 1'b1;
@@ -284,6 +340,23 @@ module fourstate_tb;
     send_frame(FRAME_BEATS);
     wait_beats(2 * FRAME_BEATS);
 
+`ifdef DDN_MBIST
+    // a test from the port on the drained pipeline, then one from MBIST_CTRL ended by rst_n
+    port_test();
+    ahb_write(12'h030, 32'h1);
+    repeat (500) @(posedge clk);
+    ahb_transfer(1'b0, 12'h034, 32'h0, status);
+    if (status[0] !== 1'b1 || status[3] !== 1'b0) begin
+      fail($sformatf("MBIST_STATUS %h: the test from MBIST_CTRL is not running", status));
+    end
+    pulse_compute_reset();
+    repeat (10) @(posedge clk);
+    if (mbist_done !== 1'b0) begin
+      fail($sformatf("mbist_done %b after rst_n ended a test", mbist_done));
+    end
+    port_test();
+`endif
+
     // each reset alone in mid-traffic, then a frame on a new commit
     fork
       send_frame(FRAME_BEATS / 2);
@@ -298,8 +371,13 @@ module fourstate_tb;
     send_frame(FRAME_BEATS);
     wait_beats(FRAME_BEATS);
 
+`ifdef DDN_MBIST
+    $display("%0d clock edges checked, %0d output beats in the last frame, irq %s, %0d memory tests passed",
+             edges_checked, output_beats, irq_seen ? "seen high" : "never high", tests_done);
+`else
     $display("%0d clock edges checked, %0d output beats in the last frame, irq %s", edges_checked, output_beats,
              irq_seen ? "seen high" : "never high");
+`endif
     if (!irq_seen) begin
       fail("irq never rose");
     end
