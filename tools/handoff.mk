@@ -79,31 +79,35 @@ $(HANDOFF_TOP)/ddn_top.lef: $(HANDOFF_FROM_TOP)/ddn_top.lef
 	cp $< $@
 
 # Constraints of each mode, written by the timer once the mode's constraints have run, so that
-# every port budget stands as a number against a fixed reference register. OpenSTA stands in for
-# both steps: laypnr's write_sdc names one corner's library in set_driving_cell, and its timer
-# measured an output budget with -reference_pin from the reference register's early arrival, which
-# left the tile's worst setup slack 88 ps under sign-off's (0.215 against 0.303 ns). Each corner gets
-# constraints of its own, written with that corner alone loaded, so that the reference register is
-# the one nearest that corner's mean clock arrival. One register for all three corners stood 6.8 ps
-# off the mean at the fast corner in release 1.1's top.
-# $(1) level, $(2) TILE or TOP, $(3) netlist, $(4) constraints; the stem is mode_corner
+# every port budget stands as a number against a fixed reference register. laypnr's write_sdc
+# named one corner's library in set_driving_cell, and its timer measured an output budget with
+# -reference_pin from the reference register's early arrival, which left the tile's worst setup
+# slack 88 ps under sign-off's (0.215 against 0.303 ns). OpenROAD, the timer that sign-off runs,
+# writes them from the routed DEF: OpenSTA's own build (sta), which wrote them up to release 1.4,
+# put the mean clock arrival of the 1.5 top nearest other registers than sign-off at all three
+# corners, on the same parasitics, and its constraints read back up to 5.045 ps under sign-off's
+# slack. Each corner gets constraints of its own, written with that corner alone loaded, so that
+# the reference register is the one nearest that corner's mean clock arrival. One register for all
+# three corners stood 6.8 ps off the mean at the fast corner in release 1.1's top.
+# $(1) level, $(2) TILE or TOP, $(3) routed DEF, $(4) constraints, $(5) the level's LEFs;
+# the stem is mode_corner
 define handoff_sdc
 	mkdir -p $(HANDOFF_WORK)
-	env DDN_MODE=$(word 1,$(subst _, ,$*)) NETLIST=$(3) DESIGN=$(1) SDC_FILE=$(4) SDC_OUT=$@.part \
+	env DDN_MODE=$(word 1,$(subst _, ,$*)) LEF_FILES="$(5)" DEF_FILE=$(3) SDC_FILE=$(4) SDC_OUT=$@.part \
 	  LIB_FILES="$(HANDOFF_$(2)_LIBS_$(word 2,$(subst _, ,$*)))" \
 	  SPEF_FILE=$(HANDOFF_$(2))/$(1)_$(word 2,$(subst _, ,$*)).spef \
-	  $(STA) $(OPEN_RUN) scripts/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$*.log 2>&1
+	  $(OPENROAD) $(OPEN_RUN) scripts/handoff/write_sdc.tcl > $(HANDOFF_WORK)/sdc_$(1)_$*.log 2>&1
 	if grep -n '^ *source\|at_mean_arrival' $@.part; then echo "$@ still sources sign-off's sdc.tcl"; exit 1; fi
 	mv $@.part $@
 endef
 
 $(HANDOFF_TILE)/ddn_tile_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE)/ddn_tile_$(corner).spef) \
     $(TILE)/6_final.odb $(TILE_SDC) scripts/handoff/write_sdc.tcl
-	$(call handoff_sdc,ddn_tile,TILE,$(TILE)/6_final.v,$(TILE_SDC))
+	$(call handoff_sdc,ddn_tile,TILE,$(TILE)/6_final.def,$(TILE_SDC),$(KIT_LEFS))
 
 $(HANDOFF_TOP)/ddn_top_%.sdc: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TOP)/ddn_top_$(corner).spef) \
     $(HANDOFF_FROM_TOP)/6_final.odb $(TOP_SDC) $(TILE_VIEWS) scripts/handoff/write_sdc.tcl
-	$(call handoff_sdc,ddn_top,TOP,$(HANDOFF_FROM_TOP)/6_final.v,$(TOP_SDC))
+	$(call handoff_sdc,ddn_top,TOP,$(HANDOFF_FROM_TOP)/6_final.def,$(TOP_SDC),$(KIT_LEFS) $(TILE)/ddn_tile.lef)
 
 # Model accuracy: the top timed at each corner with the tile's hand-off models and flat, with the
 # hand-off parasitics and the functional hand-off constraints, whose reference registers are the

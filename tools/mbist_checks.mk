@@ -70,18 +70,18 @@ mbist-scan-check: $(MBIST_FINAL)/6_final.odb $(MBIST_FINAL)/scan_chains.txt $(MB
 	  SCAN_TOP_CHAINS=$(MBIST_FINAL)/scan_chains.txt SCAN_TOP_SIM=$(MBIST_SCAN)/top
 
 # Four-state reset simulation of the 1.5 netlist with the 1.3 tile's, linked in for their RTL files as
-# spare-fourstate-check does. The bench of release 1.5 drives mbist_start, judges mbist_done and
-# mbist_fail with the other control outputs, and runs the test from the port and from the register.
+# spare-fourstate-check does. With DDN_MBIST defined the bench drives mbist_start, judges mbist_done
+# and mbist_fail with the other control outputs, and runs the test from the port and from the register.
 MBIST_FOURSTATE := $(MBIST_CHECKS)/fourstate
 
-mbist-fourstate-check: $(MBIST_FINAL)/6_final.odb $(MBIST_TILE)/6_final.odb scripts/mbist/fourstate_tb.sv \
+mbist-fourstate-check: $(MBIST_FINAL)/6_final.odb $(MBIST_TILE)/6_final.odb scripts/fourstate/fourstate_tb.sv \
     scripts/fourstate/fourstate.tcl
 	mkdir -p $(MBIST_FOURSTATE)/netlists
 	ln -sfn $(abspath $(MBIST_FINAL)/6_final.v) $(MBIST_FOURSTATE)/netlists/ddn_top.sv
 	ln -sfn $(abspath $(MBIST_TILE)/6_final.v) $(MBIST_FOURSTATE)/netlists/ddn_tile.sv
 	tclsh scripts/fourstate/fourstate.tcl -replace $(MBIST_FOURSTATE)/netlists/ddn_top.sv \
-	  -replace $(MBIST_FOURSTATE)/netlists/ddn_tile.sv -bench scripts/mbist/fourstate_tb.sv $(MBIST_FOURSTATE) \
-	  $(POPPY) sim --top fourstate_tb $(POPPY_OPTIONS)
+	  -replace $(MBIST_FOURSTATE)/netlists/ddn_tile.sv $(MBIST_FOURSTATE) \
+	  $(POPPY) sim --top fourstate_tb $(POPPY_OPTIONS) +define+DDN_MBIST
 
 # Pins, macros and chains, read with the 1.3 tile's abstract. The macros must stand as in release 1.1's
 # layout and its pins on their edges and layers, the test ports on the west edge on Metal3.
