@@ -269,6 +269,16 @@ run stands beside this table.
      - 0
      - 750,810
      - `22-signoff-1.5.rst`_
+   * - 23
+     - all, 1.5 top
+     - hand-off SDC written by sign-off's timer, read-backs 0.0 ps; make signoff from a clean clone, PASS; two global-route trials
+     - +0.674
+     - 0
+     - +0.045
+     - 2 cells, 1 track
+     - 0
+     - 750,810
+     - `23-release-1.5.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -292,3 +302,4 @@ run stands beside this table.
 .. _20-signoff-1.4.rst: 20-signoff-1.4.rst
 .. _21-mbist-first-runs.rst: 21-mbist-first-runs.rst
 .. _22-signoff-1.5.rst: 22-signoff-1.5.rst
+.. _23-release-1.5.rst: 23-release-1.5.rst
