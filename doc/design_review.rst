@@ -308,8 +308,8 @@ The testbench runs named below are those of the top-level testbench. Checks name
    * - N2
      - The clean-clone ``make signoff`` of release 1.4 ended with status 2 in its last step, and the fix was checked only in the same build.
      - medium
-     - The clean-clone ``make signoff`` of this release must end with status 0 on the commit that the README names. ``make signoff`` now also builds and signs off the 1.5 top and ends on its constraint read-back.
-     - open: the clean-clone run of release 1.5 was stopped before its end, and the read-back of the 1.5 hand-off fails by 0.045 ps (runs/22)
+     - The clean-clone ``make signoff`` of this release must end with status 0 on the commit that the README names. ``make signoff`` now also builds and signs off the 1.5 top and ends on its constraint read-back and the power of a memory test.
+     - ``make signoff`` from a clean clone of commit 9b46b77: status 0 in 10,536 s, all seven configurations SIGNOFF PASS, the five read-backs within 0.05 ps, both margins checks and the test's power and drop passed (runs/23)
    * - N3
      - After release 1.4 the register block stood 360 um from a complete cluster and 1,611 cells were beyond 150 um.
      - low
