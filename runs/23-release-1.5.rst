@@ -107,7 +107,8 @@ with ``DDN_MBIST`` defined for the 1.5 top, and holds ``scan_en`` low in all:
 CI and make signoff
 -------------------
 
-CI from a clean clone of commit 9b46b77 with an empty HOME: 29 passed, 0 failed in 883 s.
+CI from a clean clone with an empty HOME: 29 passed, 0 failed, in 883 s on commit 9b46b77 and in 825 s on
+commit 742b241.
 
 ``make signoff`` from a clean clone of commit 9b46b77 with an empty build folder and HOME: status 0 in
 10,536 s (176 minutes). It rebuilt every level of releases 1.1 to 1.5 from RTL to GDS, ran the project's own
