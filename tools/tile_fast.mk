@@ -20,7 +20,8 @@ FAST_TILE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
 FAST_TILE_STAGE_FILES = flow/fast/tile.mk flow/tile/config.mk flow/common/save_stage.tcl flow/common/report_timing.tcl \
   flow/common/grid_check.tcl flow/common/wire_rc.tcl tools/tile_fast.mk
 FAST_TILE_FLOORPLAN_FILES = $(FAST_TILE_STAGE_FILES) flow/fast/tile_outline.tcl flow/tile/pins.tcl flow/tile/rails.tcl \
-  flow/tile/straps.tcl flow/tile/fastroute.tcl flow/tile/floorplan.tcl flow/common/tracks.tcl flow/common/scan_swap.tcl
+  flow/tile/straps.tcl flow/tile/fastroute.tcl flow/tile/floorplan.tcl flow/fast/tile_floorplan.tcl flow/common/tracks.tcl \
+  flow/common/scan_swap.tcl
 FAST_TILE_PLACE_FILES = $(FAST_TILE_STAGE_FILES) flow/common/scan_stitch.tcl flow/common/scan_chain.tcl \
   flow/fast/tile_spares.tcl flow/mbist/spares.tcl flow/spare/common.tcl flow/spare/cluster.txt flow/eco/common.tcl \
   scripts/spare/sites.py
