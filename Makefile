@@ -38,9 +38,11 @@ ci-flow: tile-synth tile-place tile-eq
 include eco/min_range/source.mk
 include eco/discard_irq/source.mk
 include eco/mbist/source.mk
+include eco/fast/source.mk
 -include $(sort $(wildcard tools/*.mk))
 include model/cases.mk
 include scripts/spare/check.mk
+include scripts/ir/ir.mk
 
 clean-tile:
 	rm -rf $(BUILD)/tile/orfs $(BUILD)/tile/*.odb $(BUILD)/tile/*.def $(BUILD)/tile/*.sha1 $(BUILD)/synth/ddn_tile
@@ -57,28 +59,89 @@ top-floorplan-check: top-final
 
 # Every level from RTL to GDS, release 1.2's ECO on the routed top, release 1.3's spare cells on the
 # routed tile and ECO top, release 1.4's metal-only change on the 1.3 top, release 1.5's new top with
-# the memory test, the project's own checks, then the sign-off of the tile, of the 1.1 top, of the ECO
-# top, of the two spare levels, of the metal-only top and of the 1.5 top, each with its hand-off
-# constraints read back against it, and the 1.5 top's power and drop on a memory test's activity.
-# The constraints select their mode from DDN_MODE (func or shift), as the sign-off configurations set it.
-signoff: handoff tile-clock-check top-clock-check tile-scan-check top-scan-check fourstate-check model-test \
-    top-floorplan-check top-antenna-strict antenna-self-test inside-check eco-checks eco-inside-check \
-    spare-final spare-check spare-check-failing spare-checks \
-    metal-final metal-pictures metal-inside-check metal-checks metal-antenna-strict \
-    mbist-final mbist-picture mbist-inside-check mbist-fault-check mbist-fault-netlist-check mbist-fault-final-check \
-    mbist-checks mbist-enable-timing mbist-antenna-strict
-	signoff run signoff/ddn_tile.toml
-	signoff run signoff/ddn_top.toml
-	$(MAKE) handoff-sdc-check
-	signoff run signoff/ddn_top_eco.toml
-	$(MAKE) eco-handoff-sdc-check
-	signoff run signoff/ddn_tile_spare.toml
-	signoff run signoff/ddn_top_spare.toml
-	$(MAKE) spare-handoff-sdc-check spare-margins
-	signoff run signoff/ddn_top_metal.toml
-	$(MAKE) metal-handoff-sdc-check metal-margins
-	signoff run signoff/ddn_top_mbist.toml --release
-	$(MAKE) mbist-handoff-sdc-check mbist-test-power
+# the memory test, release 1.6's tile and top at 150 MHz, the project's own checks, then the sign-off
+# of every configuration, each with its hand-off constraints read back against it, and both tops'
+# power and drop on a memory test's activity. The constraints select their mode from DDN_MODE (func or
+# shift), as the sign-off configurations set it.
+#
+# Release 1.1's levels come first, since every later release reads them. Releases 1.2 to 1.5 and
+# release 1.6 are then built in two makes side by side. The sign-offs and the strict antenna decks then
+# run four at a time, each top after the sign-off of the tile whose report it reads. Every tool and
+# sign-off keeps THREADS threads. A failed check does not stop the others, and the status is that of
+# the whole.
+SIGNOFF_BASE = top-final tile-clock-check top-scan-check $(ANTENNA)/strict.drc
+SIGNOFF_EARLIER := handoff top-clock-check fourstate-check model-test \
+  top-floorplan-check antenna-self-test inside-check eco-checks eco-inside-check \
+  spare-final spare-check spare-check-failing spare-checks \
+  metal-final metal-pictures metal-inside-check metal-checks \
+  mbist-final mbist-picture mbist-inside-check mbist-fault-check mbist-fault-netlist-check mbist-fault-final-check \
+  mbist-checks mbist-enable-timing
+SIGNOFF_FAST := fast-tile-final fast-tile-picture fast-top-final fast-top-picture fast-checks
+SIGNOFF_RUNS := $(addprefix signoff-,ddn_tile ddn_top ddn_top_eco ddn_tile_spare ddn_top_spare ddn_top_metal \
+  ddn_top_mbist ddn_tile_150 ddn_top_150 ddn_top_150_drc) \
+  top-antenna-strict metal-antenna-strict mbist-antenna-strict fast-antenna-strict
+SIGNOFF_JOBS := 4
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+
+.PHONY: signoff signoff-earlier signoff-fast $(SIGNOFF_RUNS)
+signoff:
+	$(MAKE) --no-print-directory $(SIGNOFF_BASE)
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) --no-print-directory -k signoff-earlier > $(SIGNOFF_LOGS)/earlier.log 2>&1 & earlier=$$!; \
+	$(MAKE) --no-print-directory -k signoff-fast > $(SIGNOFF_LOGS)/fast.log 2>&1 || status=1; \
+	wait $$earlier || status=1; \
+	grep -h '^make.*\*\*\*' $(SIGNOFF_LOGS)/earlier.log $(SIGNOFF_LOGS)/fast.log || true; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_RUNS) || status=1; \
+	echo "make signoff: status $$status"; \
+	exit $$status
+
+signoff-earlier: $(SIGNOFF_EARLIER)
+signoff-fast: $(SIGNOFF_FAST)
+
+# $(1) configuration, $(2) options: one sign-off, its log kept, with the verdict as its status
+define signoff_run
+	signoff run signoff/$(1).toml -j $(THREADS) $(2) > $(SIGNOFF_LOGS)/$(1).log 2>&1 || { tail -n 30 $(SIGNOFF_LOGS)/$(1).log; exit 1; }
+	tail -n 1 $(SIGNOFF_LOGS)/$(1).log
+endef
+
+signoff-ddn_tile:
+	$(call signoff_run,ddn_tile,)
+
+signoff-ddn_top: signoff-ddn_tile
+	$(call signoff_run,ddn_top,)
+	$(MAKE) --no-print-directory -j 1 handoff-sdc-check
+
+signoff-ddn_top_eco: signoff-ddn_tile
+	$(call signoff_run,ddn_top_eco,)
+	$(MAKE) --no-print-directory -j 1 eco-handoff-sdc-check
+
+signoff-ddn_tile_spare:
+	$(call signoff_run,ddn_tile_spare,)
+
+signoff-ddn_top_spare: signoff-ddn_tile_spare signoff-ddn_top_eco
+	$(call signoff_run,ddn_top_spare,)
+	$(MAKE) --no-print-directory -j 1 spare-handoff-sdc-check spare-margins
+
+signoff-ddn_top_metal: signoff-ddn_top_spare
+	$(call signoff_run,ddn_top_metal,)
+	$(MAKE) --no-print-directory -j 1 metal-handoff-sdc-check metal-margins
+
+signoff-ddn_top_mbist: signoff-ddn_tile_spare
+	$(call signoff_run,ddn_top_mbist,--release)
+	$(MAKE) --no-print-directory -j 1 mbist-handoff-sdc-check mbist-test-power
+
+signoff-ddn_tile_150:
+	$(call signoff_run,ddn_tile_150,--release)
+
+signoff-ddn_top_150: signoff-ddn_tile_150 signoff-ddn_top_mbist
+	$(call signoff_run,ddn_top_150,--release)
+	$(MAKE) --no-print-directory -j 1 fast-handoff-sdc-check fast-test-power ir-points
+	$(MAKE) --no-print-directory -j 1 ir-points IR_POINTS_RELEASE=1.6
+
+# the 1.6 top against the kit's extra rules, which its whole sign-off leaves out
+signoff-ddn_top_150_drc: signoff-ddn_tile_150
+	$(call signoff_run,ddn_top_150_drc,--only drc --out $(BUILD)/signoff/ddn_top_150_drc)
 
 # The spare check of each 1.3 level, which also lists every spare for later metal changes, and the
 # check seen to fail on a copy of the tile with one cluster taken out.

@@ -16,18 +16,18 @@ ddn_tile_150,bench_frame_cycles,49152
 ddn_tile_150,bench_mbist_cycles,1670
 ddn_tile_150,bench_mbist_test_from_ns,310382
 ddn_tile_150,bench_mbist_test_to_ns,321514
-ddn_tile_150,cell_area_um2,299868
+ddn_tile_150,cell_area_um2,294880
 ddn_tile_150,core_area_um2,467707
 ddn_tile_150,die_area_um2,484893
 ddn_tile_150,excepted_endpoints,0
 ddn_tile_150,exceptions,2
-ddn_tile_150,hold_slack_ns,0.097056
+ddn_tile_150,hold_slack_ns,0.08001
 ddn_tile_150,period_ns,6.666
-ddn_tile_150,power_mw,22.5296
-ddn_tile_150,setup_slack_ns,0.330506
+ddn_tile_150,power_mw,21.5852
+ddn_tile_150,setup_slack_ns,0.292239
 ddn_tile_150,synth_cells,12370
 ddn_tile_150,timed_endpoints,10378
-ddn_tile_150,wire_length_um,745704
+ddn_tile_150,wire_length_um,724126
 ddn_tile_spare,bench_frame_cycles,49152
 ddn_tile_spare,cell_area_um2,292993
 ddn_tile_spare,core_area_um2,467707
