@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, and N1 to N4 those of the review of release 1.4's result. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, N1 to N4 those of the review of release 1.4's result, V1 to V5 those of the review of the plan for release 1.6, a 150 MHz speed grade of release 1.5, and P1 to P3 those of the review of release 1.5's result. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -320,3 +320,43 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - Tests of both.
      - run ``protocol`` (258 errors, ``ERRORS`` held at 255 and ``ERROR`` set again after it; the latency swept over 20 phases of ``hclk`` and 24 offsets) (runs/22)
+   * - V1
+     - The SRAM read budget at 6.666 ns rested on a lend of 1.7 ns from the read register's clock, which is about 0.45 ns, and the fixes named for it (read registers at the macro pins, earlier macro clocks, a mid-route port register for bank 3) each failed on a measured path.
+     - medium
+     - The read drivers, read registers, bank port registers and macro clock connections of release 1.5 stay. The specification's SRAM read section gives the measured lend.
+     - sign-off of ``ddn_top_150`` (the SRAM read class +0.901 ns in the flow's extraction, lend 0.32 ns) (runs/26)
+   * - V2
+     - A lock-up latch at the scan outputs would pass the tile's late scan data on at about 3.8 ns, against 3.436 ns allowed at 6.666 ns.
+     - low
+     - A flop on ``clk`` beside each of the 24 tile chains' scan output ports, the chains within 800 flops. A first layout with flops at the chains' inputs too failed sign-off's equivalence on the tiles' scan inputs, and they were left out.
+     - ``fast-scan-check``, the scan port class in sign-off's timing (runs/24, runs/26)
+   * - V3
+     - The tile's own 0.6 ns skew limit would let it clock its exchange outputs 0.3 ns early and take the top's window, which counts the tiles' flops, to about 0.99 ns.
+     - medium
+     - The tile's clock check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at every corner, and the top's check counts the tiles' flops against 0.8 ns.
+     - ``fast-clock-check`` (runs/26)
+   * - V4
+     - The plan's rule of routing only from a global route without overflow was not met in release 1.5 (two cells one track over), and release 1.6 starts with less slack there.
+     - medium
+     - Spares keep off the SRAMs' pin edges, and the staging trees' buffers off the columns' inner edges. Four cells stay one track over, three beside the west column's inner edge near y = 1,296 um and one in the column gap, against the two that the rule allows; detailed routing is clean. Thinning the logic at that corner sent the wires through the channel's mouth (six cells). The miss is listed as open.
+     - global route of the 1.6 top, trials A to G (runs/25)
+   * - V5
+     - The fixed tile outline leaves about 5% of cell area for repair and upsizing at 6.666 ns, and the plan only reported it.
+     - medium
+     - The budget is judged at trial synthesis and at placement: the functional cells grew by 0.3%, and the floorplan check holds the tile within 2 points of 58%.
+     - trial synthesis (runs/24), ``fast-floorplan-check`` (runs/26)
+   * - P1
+     - The memory test's static drop equalled the workload's to the fourth digit with 1.8 times the power, and where the worst point lay was not examined.
+     - medium
+     - ``scripts/ir/drop_points.py`` reads sign-off's voltage and current files. Both worst points lie on a tile's lumped supply node, whose power sign-off takes from the tile's own run in both analyses; the SRAMs' current is in the analysis, and their drop grows about 3.3 times in the test.
+     - ``make ir-points`` for the 1.5 and 1.6 tops (runs/26)
+   * - P2
+     - runs/22 gave no worst-path lines for the 1.5 top.
+     - medium
+     - ``scripts/path_classes.tcl`` names the worst path of each class with its start, end, slack and main delays, and every 1.6 run record gives them.
+     - runs/24 to runs/26
+   * - P3
+     - ``make signoff`` ran its seven sign-offs one after another, 176 minutes from a clean clone.
+     - low
+     - Release 1.1's levels are built first, releases 1.2 to 1.5 and release 1.6 then in two makes side by side, and the ten sign-off runs four at a time, each after its tile's.
+     - ``make signoff`` from a clean clone (runs/26)

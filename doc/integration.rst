@@ -4,7 +4,7 @@ Ophicleide-DDN integration notes
 
 Ophicleide-DDN is delivered as one hard block, ``ddn_top``, with an L-shaped outline on IHP SG13G2. It contains four instances of the hardened tile ``ddn_tile`` and 36 SRAMs. The tile is delivered with its own views, so that the block can be timed and checked by level. The ports and their behaviour are given in the Ophicleide-DDN interface specification, and the floorplan, clocks and budgets in the Ophicleide-DDN specification.
 
-In normal operation the SoC clocks the block with ``clk`` at 133 MHz and ``hclk`` at 100 MHz, releases both resets, streams frames into ``s_axis`` and takes results from ``m_axis``. The block runs on its default configuration after the resets, and the AHB-Lite port changes the configuration and reads the status.
+In normal operation the SoC clocks the block with ``clk`` at 133 MHz (150 MHz for release 1.6) and ``hclk`` at 100 MHz, releases both resets, streams frames into ``s_axis`` and takes results from ``m_axis``. The block runs on its default configuration after the resets, and the AHB-Lite port changes the configuration and reads the status.
 
 Release 1.2
 ===========
@@ -37,6 +37,47 @@ An SoC test controller runs the test through the ports. It asserts ``rst_n`` for
 The test accesses all 36 macros in every cycle, against about 0.7 of them on average in the workload, and the block's power rises while it runs. Sign-off's power analysis on the window of a test gives 329.97 mW for the block with its tiles, 286.72 mW of it in the SRAMs, against 183.74 mW on the workload, and a static drop of 0.354% on both (runs/22).
 
 Release 1.5 is a new layout of the top, from synthesis, on release 1.1's outline with the same SRAM and tile places and pins, and the three test ports added on the west edge among the scan ports (Metal3). An SoC floorplan built for 1.1 takes the 1.5 top with the three added pins. The tile and its views are those of release 1.3. ``make mbist-handoff`` builds the top's views of 1.5 into ``build/handoff-mbist``, in the same files as below, with the 1.3 tile's views and a list of the top's spares. The mean clock arrivals at the port registers are 2.72, 1.72 and 1.15 ns on ``clk`` at the slow, typical and fast corner, and 0.55, 0.35 and 0.23 ns on ``hclk`` (sign-off of runs/22). The scan chains hold 760 to 764 flops on ``clk`` (chains 24 to 30) and 340 on ``hclk`` (chain 31), and the 1.5 hand-off netlist gives their order.
+
+Release 1.6
+===========
+
+Release 1.6 is a speed grade of release 1.5 with ``clk`` at 150 MHz (6.666 ns), so that a frame's 49,152
+steps take 327.7 us and the SoC's 3,000 frames per second mode, which reads the array every 333 us, is
+served. Function, registers, ports and their budgets in ns, the outline, the pins and the SRAM and tile
+places are those of release 1.5, so an SoC floorplan built for 1.5 takes the 1.6 top as it stands. The
+tile and the top are laid out anew at 6.666 ns and signed off as ``ddn_tile_150`` and ``ddn_top_150``.
+Both grades stay buildable from the same checkout, and the SoC chooses one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - grade
+     - ``clk``
+     - views
+     - constraints
+   * - 133 MHz (release 1.5)
+     - 7.5 ns
+     - ``make mbist-handoff``, ``build/handoff-mbist``
+     - ``constraints/ddn_top_mbist.sdc``
+   * - 150 MHz (release 1.6)
+     - 6.666 ns
+     - ``make fast-handoff``, ``build/handoff-fast``
+     - ``constraints/ddn_top_150.sdc``, ``constraints/ddn_tile_150.sdc``
+
+The views of the 150 MHz grade are the same files as below, the tile's from the 1.6 tile and the top's
+from the 1.6 top, and they go together: the 1.6 tile's models carry its own clock tree, which the 1.6
+top's tree is balanced to. A 150 MHz part run at 133 MHz meets every 133 MHz budget, since no path of it
+needs more than one period and hold does not depend on the period. The 133 MHz views do not describe a
+1.6 part.
+
+Power scales with the clock. On the workload sign-off gives 183.74 mW at 133 MHz and about 207 mW at 150
+MHz, and in a memory test 329.97 mW and about 371 mW, with a static drop under 0.5% in every case
+against the top's 2.0% (runs/26). The memory test takes 1,670 cycles, 11.1 us at 150 MHz.
+
+Each of the 24 scan chains that leave a tile ends in a flop of the top beside its scan output port, so
+those chains are one flop longer than in 1.5 (416 or 417 flops), and the chains' order in the 1.6 hand-off
+netlist counts it. The test controller's shift at 25 MHz is unchanged.
 
 Hand-off views
 ==============

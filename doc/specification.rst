@@ -856,7 +856,7 @@ The exchange register groups lie within 0.1 ns of each other, well inside the 0.
 SRAM read
 ---------
 
-The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Each output pin drives one sg13g2_buf_8 placed beside it, which carries the bit to the read register. The read register's clock comes through the read clock gate, about 1.7 ns after the macro's, which lends the path that time. In release 1.0 three sg13g2_buf_1 in a row carried the worst read bit 1.38 ns into 140 fF at a slew of 0.93 ns. With the drivers the worst read path has 1.69 ns of slack at the slow corner, 0.30 ns from the output pin to the register, and the worst read data slew is 0.33 ns (runs/13, flow extraction).
+The SRAM's read takes 5.22 ns from clock to data at the slow corner, and 5.5 ns with derate. Each output pin drives one sg13g2_buf_8 placed beside it, which carries the bit to the read register. The read register's clock comes through the read clock gate, about 0.45 ns after the macro's (2.68 against 2.20 ns on the 1.5 top's worst read, flow extraction), which lends the path that time. In release 1.0 three sg13g2_buf_1 in a row carried the worst read bit 1.38 ns into 140 fF at a slew of 0.93 ns. With the drivers the worst read path has 1.69 ns of slack at the slow corner, 0.30 ns from the output pin to the register, and the worst read data slew is 0.33 ns (runs/13, flow extraction).
 
 ECO of release 1.2
 ==================
@@ -1424,6 +1424,105 @@ The test's parts are placed from the data flow.
      - the compare reads all 64 read register bits, and gates on the far side of a macro cost up to 2 ns of setup (runs/21)
 
 The notch wrappers' read registers and comparators stand in a band of rows in the west part of their channel, so that their read data leaves westward. Spare clusters of release 1.3's mix (``flow/spare/cluster.txt``) are placed by the flow after global placement and before the clock tree, at sites laid out as in release 1.3 for a reach of 135 um, 15 um short of the specification's 150 um, for the clock buffers, hold padding and antenna diodes that come later (the tiles' diodes are counted by stand-ins). They are fixed once placed. Synchronizer first-stage nets are kept from repair, so that each first stage drives its second stage alone.
+
+Speed grade of release 1.6
+==========================
+
+Release 1.6 runs ``clk`` at 6.666 ns (150 MHz), so that a frame's 49,152 steps take 327.7 us and the SoC's
+3,000 frames per second mode, which reads the array every 333 us, is served. Function, registers, ports,
+outlines, pins, SRAM and tile places are those of release 1.5, and the grade drops into the same floorplan.
+Every other target stands as before. The levels are ``ddn_tile_150`` and ``ddn_top_150``, built from a copy
+of release 1.5's sources (``eco/fast/source.mk``) with their own constraints (``constraints/ddn_tile_150.sdc``,
+``constraints/ddn_top_150.sdc``) and layout scripts (``flow/fast``).
+
+Function and schedule
+---------------------
+
+The schedule constants stay (L = 3, w = 20, a = 8, D = 90, ``TILE_LATENCY`` = 18), and so do the model, the
+testbench and the cases. At placement every path class of the tile had slack at 6.666 ns, the median's
+product sum included (runs/24), so no logic is moved between stages and release 1.6 carries no RTL patch.
+
+Tile boundary at 6.666 ns
+-------------------------
+
+.. list-table:: Tile port budgets in ``func`` at 6.666 ns
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - ports
+     - delay outside the tile
+     - reason
+   * - north inputs and outputs
+     - 3.3 ns, hold from 0.0 ns
+     - a top register (about 0.45 ns clock to output) and up to 2.4 ns of repeated route, with derate and
+       0.3 ns of clock difference. The tile keeps 3.366 ns.
+   * - ``west_in``, ``east_in``
+     - 1.65 ns, hold from -0.28 ns
+     - unchanged: the neighbour's register reaches its pin within 1.5 ns of its mean arrival, and the
+       channel adds 0.05 ns
+   * - ``west_out``, ``east_out``
+     - 5.166 ns, hold from 0.18 ns
+     - the exchange window stays 1.5 ns after the mean arrival, so the output delay is the period less 1.5 ns
+
+The split was set from the release 1.3 tile and 1.5 top at 7.5 ns. The tile's north inputs used at most
+2.4 ns inside the tile (``ctl_valid`` into the window registers, 2.38 ns with derate), and its outputs 0.9 ns.
+On the top the longest legs to and from a tile pin took 1.6 ns from a bank register (``ctl_first``) and
+3.1 ns from a tile pin to the collector, clock difference included (runs/26). Flat timing of the 1.6 top with
+the tiles' netlists confirms the sum of both sides at every corner (``make fast-flat-timing``).
+
+Scan ports
+----------
+
+Each of the 24 chains that leave a tile ends in an ``sg13g2_sdfrbpq_1`` on ``clk`` beside its scan output
+port. The tile's scan output lies up to 2.5 mm from the west edge, and its clock to output and that wire
+would exceed the port's 3.0 ns in ``func``. The flop takes the chain at both D and SCD, so it is an ordinary
+register in functional mode, and the wire has a whole period. A lock-up latch would pass the late data on.
+The chains' inputs keep their route, since the tiles' scan inputs are compared as the synthesized netlist
+drives them. With the flop each of these chains holds at most 417 flops.
+
+Clocks
+------
+
+The top's clock window of 0.8 ns counts the tiles' flops. The 1.5 top spanned 2.489 to 3.178 ns at the slow
+corner, so the 1.6 tile's flops may widen the top's window by at most 0.11 ns in all. The tile's own clock
+check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at each corner (0.163, 0.115 and
+0.080 ns at slow, typical and fast for release 1.3).
+
+Layout
+------
+
+The tile is laid out from synthesis on release 1.0's outline of 716.64 x 676.62 um, grid and pin places
+(``flow/fast/tile.mk``), at 58.0% utilization of its synthesized cells. Release 1.3's spare clusters are placed
+with the legal placement, before the clock tree, at sites for a reach of 85 um, 15 um short of the limit.
+
+The top is laid out as release 1.5's top on the 1.6 tile's views, with three changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - scan output flops
+     - as above
+   * - spare clusters kept off a 10 um band in front of every SRAM's pin edge, and a cluster beside every
+       signal port beyond the reach
+     - the pins' wires leave on Metal2 there, and release 1.5 overflowed beside a cluster at a notch SRAM's
+       pin edge. Repair puts buffers at the ports after placement, and one stood 150.58 um from a cluster.
+   * - the staging trees' buffers within 60 um of a column's inner edge moved 80 um into the gap before
+       global routing
+     - every channel's read and write data turn along the column there, and the route overflowed beside the
+       west column near y = 1,300 um
+
+Clusters of the 1.5 placer that have a cell in a band are built again at their sites in the runs outside the
+bands. The read fences of the notch wrappers stand in front of their SRAMs' pin edges and keep their spares.
+
+Power at 6.666 ns
+-----------------
+
+Dynamic power scales with the clock: sign-off gives 206.92 mW on the workload, against 183.74 mW for
+release 1.5 at 7.5 ns. Static drop follows the power of the top's own cells and SRAMs, and stays far below
+the limits (runs/26).
 
 Cells and throughput
 ====================
