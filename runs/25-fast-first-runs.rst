@@ -165,3 +165,21 @@ every cell and port then beyond 135 um (21 added, ``flow/fast/top_detail_place.t
 was a repair buffer at the core's west edge (``load_slew10114``, 150.58 um) that stood at no cell of the
 placed design; counting the ports as cells covers such buffers. The placed design has 192 complete
 clusters, and no spare stands in a band outside the notch wrappers' read fences.
+
+Clock window of the top
+-----------------------
+
+On the first tile the top's clock window with the tiles' registers was 2.216 to 2.838 ns at slow (0.621
+ns). On the rebuilt tile's views (F') the top's own register tree came about 0.3 ns earlier while the gated
+branches behind the notch SRAMs' read clock gates did not, and the window is 0.805 ns against the
+specification's 0.8::
+
+  clock slow: clk insertion 1.880 to 2.685 ns, skew 0.805 ns
+  clock slow: clk earliest strip[0].bank.cand_slot[0].sram.bist_fail$_DFFE_PP0P_/CLK, latest strip[3].bank.depth_slot[4].sram.dout[16]$_DFF_P_/CLK
+  clock slow: FAIL, clk skew 0.805 ns over 0.800 ns
+
+A delay cell at every clock leaf whose registers all lay more than 0.72 ns ahead of the latest, judged after
+the clock tree on placement estimates, found no such leaf (the estimated window was 2.088 to 2.808 ns), and
+the repair that followed moved the global route to five cells; it was dropped. The early end shows only
+once extracted, so the fix left is a delay at the early leaves as an ECO on the routed database, which
+this release does not carry. The miss stands in ``signoff/pending``.
