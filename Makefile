@@ -64,12 +64,13 @@ top-floorplan-check: top-final
 # power and drop on a memory test's activity. The constraints select their mode from DDN_MODE (func or
 # shift), as the sign-off configurations set it.
 #
-# Release 1.1's levels come first, since every later release reads them. Releases 1.2 to 1.5 and
+# Release 1.1's levels, release 1.3's tile and release 1.5's pin list come first, since both later
+# builds read them. Releases 1.2 to 1.5 and
 # release 1.6 are then built in two makes side by side. The sign-offs and the strict antenna decks then
 # run four at a time, each top after the sign-off of the tile whose report it reads. Every tool and
 # sign-off keeps THREADS threads. A failed check does not stop the others, and the status is that of
 # the whole.
-SIGNOFF_BASE = top-final tile-clock-check top-scan-check $(ANTENNA)/strict.drc
+SIGNOFF_BASE = top-final tile-clock-check top-scan-check spare-tile $(BUILD)/mbist/pin_places.tcl $(ANTENNA)/strict.drc
 SIGNOFF_EARLIER := handoff top-clock-check fourstate-check model-test \
   top-floorplan-check antenna-self-test inside-check eco-checks eco-inside-check \
   spare-final spare-check spare-check-failing spare-checks \
