@@ -68,7 +68,7 @@ $(FAST_TILE)/2_floorplan.odb $(FAST_TILE)/2_floorplan.def &: $(FAST_TILE)/floorp
 $(FAST_TILE)/place.sha1: $(FAST_TILE)/2_floorplan.odb FORCE
 	$(call stamp,$(FAST_TILE)/2_floorplan.def $(FAST_TILE)/2_floorplan.sdc $(FAST_TILE_PLACE_FILES),$(TOOL_VERSIONS))
 
-$(FAST_TILE)/3_place.odb $(FAST_TILE)/3_place.def &: $(FAST_TILE)/place.sha1
+$(FAST_TILE)/3_place.odb $(FAST_TILE)/3_place.def $(FAST_TILE)/scan_chains.txt &: $(FAST_TILE)/place.sha1
 	$(call fast_tile_restore,2_floorplan,2_floorplan.sdc)
 	$(FAST_TILE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
@@ -115,7 +115,8 @@ $(FAST_TILE)/5_route.odb $(FAST_TILE)/5_route.def &: $(FAST_TILE)/route.sha1
 $(FAST_TILE)/final.sha1: $(FAST_TILE)/5_route.odb FORCE
 	$(call stamp,$(FAST_TILE)/5_route.def $(FAST_TILE)/5_route.sdc $(FAST_TILE_STAGE_FILES),$(TOOL_VERSIONS))
 
-$(FAST_TILE)/6_final.odb $(FAST_TILE)/6_final.def $(FAST_TILE)/ddn_tile.gds &: $(FAST_TILE)/final.sha1
+$(FAST_TILE)/6_final.odb $(FAST_TILE)/6_final.def $(FAST_TILE)/6_final.v $(FAST_TILE)/6_final.spef $(FAST_TILE)/ddn_tile.gds &: \
+    $(FAST_TILE)/final.sha1
 	$(call fast_tile_restore,5_route,5_route.sdc)
 	$(FAST_TILE_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FAST_TILE_ORFS) do-gds

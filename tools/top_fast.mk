@@ -86,7 +86,7 @@ $(FAST_TOP)/%.spares.txt: $(FAST_TOP)/%.def scripts/spare/check_spares.py flow/s
 	mv $@.part $@
 
 # floorplan, macros, fences, pins and grid
-$(FAST_TOP)/floorplan.sha1: FORCE $(FAST_TOP_NETLIST) $(FAST_TOP_TILE_LEF) $(FAST_TOP_TILE_LIB) $(MBIST_PIN_PLACES)
+$(FAST_TOP)/floorplan.sha1: FORCE $(FAST_TOP_NETLIST) $(FAST_TOP_TILE_LEF) $(FAST_TOP_TILE_LIB) $(BUILD)/mbist/pin_places.tcl
 	$(call stamp,$(FAST_TOP_NETLIST) $(FAST_TOP_TILE_LEF) $(FAST_TOP_TILE_LIB) $(FAST_TOP_TILE_FAST_LIB) $(FAST_TOP_FLOW_SDC) $(MBIST_PIN_PLACES) \
 	  $(FAST_TOP_FLOW_FILES),$(TOOL_VERSIONS))
 
@@ -104,7 +104,8 @@ $(FAST_TOP)/2_floorplan.odb $(FAST_TOP)/2_floorplan.def &: $(FAST_TOP)/floorplan
 $(FAST_TOP)/place.sha1: $(FAST_TOP)/2_floorplan.odb FORCE
 	$(call stamp,$(FAST_TOP)/floorplan.sha1 $(FAST_TOP_FLOW_FILES),$(TOOL_VERSIONS))
 
-$(FAST_TOP)/3_place.odb $(FAST_TOP)/3_place.def &: $(FAST_TOP)/place.sha1 $(FAST_TOP)/2_floorplan.odb
+$(FAST_TOP)/3_place.odb $(FAST_TOP)/3_place.def $(FAST_TOP)/scan_chains.txt $(FAST_TOP)/scan_port_flops.txt &: \
+    $(FAST_TOP)/place.sha1 $(FAST_TOP)/2_floorplan.odb
 	$(call fast_top_restore,2_floorplan,2_floorplan.sdc)
 	$(FAST_TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
@@ -172,7 +173,8 @@ $(FAST_TOP)/final.sha1: $(FAST_TOP)/5_route.odb FORCE
 	$(call stamp,$(FAST_TOP)/5_route.def $(FAST_TOP)/5_route.sdc $(FAST_TOP_STAGE_FILES) $(FAST_TOP_TILE_GDS) \
 	  flow/top/outline_gds.py,$(TOOL_VERSIONS))
 
-$(FAST_TOP)/6_final.odb $(FAST_TOP)/6_final.def $(FAST_TOP)/ddn_top.gds &: $(FAST_TOP)/final.sha1
+$(FAST_TOP)/6_final.odb $(FAST_TOP)/6_final.def $(FAST_TOP)/6_final.v $(FAST_TOP)/6_final.spef $(FAST_TOP)/ddn_top.gds &: \
+    $(FAST_TOP)/final.sha1
 	$(call fast_top_restore,5_route,5_route.sdc)
 	$(FAST_TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FAST_TOP_ORFS) do-gds
