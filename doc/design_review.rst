@@ -324,7 +324,7 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - The SRAM read budget at 6.666 ns rested on a lend of 1.7 ns from the read register's clock, which is about 0.45 ns, and the fixes named for it (read registers at the macro pins, earlier macro clocks, a mid-route port register for bank 3) each failed on a measured path.
      - medium
      - The read drivers, read registers, bank port registers and macro clock connections of release 1.5 stay. The specification's SRAM read section gives the measured lend.
-     - sign-off of ``ddn_top_150`` (the SRAM read class +0.901 ns in the flow's extraction, lend 0.32 ns) (runs/26)
+     - sign-off of ``ddn_top_150`` (the SRAM read class +0.935 ns in the flow's extraction, the read register clocked 0.34 ns after the macro) (runs/26)
    * - V2
      - A lock-up latch at the scan outputs would pass the tile's late scan data on at about 3.8 ns, against 3.436 ns allowed at 6.666 ns.
      - low
