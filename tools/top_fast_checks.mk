@@ -26,7 +26,7 @@ FAST_CHECK_TOP_LIBS_fast = $(FAST_CHECK_CELLS_fast) $(FAST_CHECK_TILE)/ddn_tile_
 
 .PHONY: fast-checks fast-scan-check fast-tile-scan-check fast-top-scan-check fast-fourstate-check fast-clock-check \
   fast-tile-clock-check fast-top-clock-check fast-floorplan-check fast-tile-floorplan-check fast-top-floorplan-check \
-  fast-spare-check fast-spare-check-failing fast-antenna-strict fast-enable-timing fast-handoff fast-flat-timing \
+  fast-spare-check fast-spare-check-failing fast-antenna-strict fast-enable-timing fast-handoff-views fast-handoff fast-flat-timing \
   fast-handoff-sdc-check fast-test-power
 fast-checks: fast-scan-check fast-fourstate-check fast-clock-check fast-floorplan-check fast-spare-check \
   fast-spare-check-failing fast-enable-timing fast-handoff fast-flat-timing fast-antenna-strict
@@ -248,12 +248,17 @@ define fast_handoff_links
 	for file in $(abspath $(FAST_HANDOFF_TOP_FILES)); do ln -sfn $$file $(FAST_HANDOFF_TOP_SOURCE)/$${file##*/}; done
 endef
 
-fast-handoff: $(FAST_HANDOFF_TILE_FILES) $(FAST_HANDOFF_TOP_FILES) $(FAST_CHECK_TILE_SDC) $(FAST_CHECK_TOP_SDC) \
+# The views come first and apart from the model accuracy report, so that the read-back of their
+# constraints does not wait on the report's verdict.
+fast-handoff-views: $(FAST_HANDOFF_TILE_FILES) $(FAST_HANDOFF_TOP_FILES) $(FAST_CHECK_TILE_SDC) $(FAST_CHECK_TOP_SDC) \
     $(FAST_TILE_SPARES) $(FAST_TOP_SPARES)
 	$(fast_handoff_links)
-	$(MAKE) $(FAST_HANDOFF_FLAGS) $(FAST_HANDOFF_VIEWS)
+	$(MAKE) $(FAST_HANDOFF_FLAGS) $(filter-out %/model_accuracy.rst,$(FAST_HANDOFF_VIEWS))
 	cp $(FAST_TILE_SPARES) $(FAST_HANDOFF)/ddn_tile/ddn_tile_spares.txt
 	cp $(FAST_TOP_SPARES) $(FAST_HANDOFF)/ddn_top/ddn_top_spares.txt
+
+fast-handoff: fast-handoff-views
+	$(MAKE) $(FAST_HANDOFF_FLAGS) $(filter %/model_accuracy.rst,$(FAST_HANDOFF_VIEWS))
 	cd $(FAST_HANDOFF) && ls -R ddn_tile ddn_top model_accuracy
 
 # Flat timing across the tile boundary, from the sessions of the hand-off's model accuracy: the flat
@@ -281,7 +286,7 @@ fast-handoff-sdc-check: private HANDOFF_READBACK := $(FAST_READBACK)
 fast-handoff-sdc-check: private HANDOFF_TOP_LIBS_slow = $(FAST_CHECK_TOP_LIBS_slow)
 fast-handoff-sdc-check: private HANDOFF_TOP_LIBS_typ = $(FAST_CHECK_TOP_LIBS_typ)
 fast-handoff-sdc-check: private HANDOFF_TOP_LIBS_fast = $(FAST_CHECK_TOP_LIBS_fast)
-fast-handoff-sdc-check: fast-handoff $(FAST_TILE_SIGNOFF)/report.json $(FAST_TOP_SIGNOFF)/report.json \
+fast-handoff-sdc-check: fast-handoff-views $(FAST_TILE_SIGNOFF)/report.json $(FAST_TOP_SIGNOFF)/report.json \
     scripts/handoff/read_sdc.tcl scripts/handoff/compare_slack.py
 	mkdir -p $(FAST_READBACK)/signoff
 	ln -sfn $(abspath $(FAST_TILE_SIGNOFF)) $(FAST_READBACK)/signoff/ddn_tile
