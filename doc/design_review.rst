@@ -333,8 +333,8 @@ The testbench runs named below are those of the top-level testbench. Checks name
    * - V3
      - The tile's own 0.6 ns skew limit would let it clock its exchange outputs 0.3 ns early and take the top's window, which counts the tiles' flops, to about 0.99 ns.
      - medium
-     - The tile's clock check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at every corner, and the top's check counts the tiles' flops against 0.8 ns.
-     - ``fast-clock-check`` (runs/26)
+     - The tile's clock check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at every corner, and the top's check counts the tiles' flops against 0.8 ns. The top's window came to 0.805 ns at slow, set by the read registers of the two notch SRAMs of strip 3, whose clock connections hung on ``buf_1`` feeds; an ECO on the routed top resizes both feeds to ``buf_4``, and the window is 0.648 ns.
+     - ``fast-clock-check`` (runs/25, runs/26)
    * - V4
      - The plan's rule of routing only from a global route without overflow was not met in release 1.5 (two cells one track over), and release 1.6 starts with less slack there.
      - medium

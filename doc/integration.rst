@@ -71,9 +71,15 @@ top's tree is balanced to. A 150 MHz part run at 133 MHz meets every 133 MHz bud
 needs more than one period and hold does not depend on the period. The 133 MHz views do not describe a
 1.6 part.
 
-Power scales with the clock. On the workload sign-off gives 183.74 mW at 133 MHz and about 207 mW at 150
-MHz, and in a memory test 329.97 mW and about 371 mW, with a static drop under 0.5% in every case
-against the top's 2.0% (runs/26). The memory test takes 1,670 cycles, 11.1 us at 150 MHz.
+Power scales with the clock. On the workload sign-off gives 183.74 mW at 133 MHz and 202.78 mW at 150
+MHz, and in a memory test 329.97 mW and 366.97 mW, with a static drop under 0.4% in every case against the
+top's 2.0% (runs/26). The memory test takes 1,670 cycles, 11.1 us at 150 MHz.
+
+The 1.6 tile's slow model is pessimistic by 110.4 ps at strip 3's ``ctl_last``, beyond the specification's
+100 ps: there the top drives ``ctl_last`` and ``ctl_eol`` from one register, and flat timing leaves out the
+tile's paths that need the two apart, which the model keeps. Timed with the models, that path shows 2.886
+ns of setup slack at slow, flat 2.996 ns. Every other boundary path lies within 25.2 ps at slow; at typical
+and fast the largest differences, 46.7 and 38.4 ps, are at the same pin (runs/26).
 
 Each of the 24 scan chains that leave a tile ends in a flop of the top beside its scan output port, so
 those chains are one flop longer than in 1.5 (416 or 417 flops), and the chains' order in the 1.6 hand-off

@@ -1488,6 +1488,10 @@ corner, so the 1.6 tile's flops may widen the top's window by at most 0.11 ns in
 check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at each corner (0.163, 0.115 and
 0.080 ns at slow, typical and fast for release 1.3).
 
+The tree builder takes each SRAM's clock connection as one sink. It drove the connections of the two notch
+SRAMs through ``buf_1`` leaves with long wires, and the read registers behind their read clock gates came
+last. Such a feed is resized on the routed database where it sets the window (see Layout).
+
 Layout
 ------
 
@@ -1495,7 +1499,7 @@ The tile is laid out from synthesis on release 1.0's outline of 716.64 x 676.62 
 (``flow/fast/tile.mk``), at 58.0% utilization of its synthesized cells. Release 1.3's spare clusters are placed
 with the legal placement, before the clock tree, at sites for a reach of 85 um, 15 um short of the limit.
 
-The top is laid out as release 1.5's top on the 1.6 tile's views, with three changes.
+The top is laid out as release 1.5's top on the 1.6 tile's views, with four changes.
 
 .. list-table::
    :header-rows: 1
@@ -1513,6 +1517,10 @@ The top is laid out as release 1.5's top on the 1.6 tile's views, with three cha
        global routing
      - every channel's read and write data turn along the column there, and the route overflowed beside the
        west column near y = 1,300 um
+   * - the two clock buffers that feed the clock connections of strip 3's notch SRAMs in depth slots 3 and
+       4 resized from ``buf_1`` to ``buf_4`` on the routed database (``flow/fast/clock_eco.txt``)
+     - the read registers behind those SRAMs' read clock gates were the top's latest, and took its window
+       to 0.805 ns at the slow corner; with the resized feeds it is 0.648 ns
 
 Clusters of the 1.5 placer that have a cell in a band are built again at their sites in the runs outside the
 bands. The read fences of the notch wrappers stand in front of their SRAMs' pin edges and keep their spares.
@@ -1520,9 +1528,10 @@ bands. The read fences of the notch wrappers stand in front of their SRAMs' pin 
 Power at 6.666 ns
 -----------------
 
-Dynamic power scales with the clock: sign-off gives 206.92 mW on the workload, against 183.74 mW for
-release 1.5 at 7.5 ns. Static drop follows the power of the top's own cells and SRAMs, and stays far below
-the limits (runs/26).
+Dynamic power scales with the clock: sign-off gives 202.78 mW on the workload, against 183.74 mW for
+release 1.5 at 7.5 ns, and 366.97 mW in a memory test. The worst static drop lies at a tile's supply node,
+whose power sign-off takes from the tile's own run, so it is 0.383% on the workload and in the test alike;
+the SRAMs' pins see at most 0.51 mV on the workload and 1.64 mV in the test (runs/26).
 
 Cells and throughput
 ====================
