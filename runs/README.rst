@@ -279,6 +279,36 @@ run stands beside this table.
      - 0
      - 750,810
      - `23-release-1.5.rst`_
+   * - 24
+     - both, 1.6
+     - trial synthesis and first placement at 6.666 ns
+     - -0.612 / +0.592 (top / tile)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 217,216 (tile, synthesis)
+     - `24-fast-trial.rst`_
+   * - 25
+     - both, 1.6
+     - first full runs, global-route trials A to G, the tile's exchange gates
+     - +0.484 / +0.253 (flow)
+     - 0
+     - +0.029 / +0.090
+     - 4 cells, 1 track
+     - 0
+     - 770,135 / 294,880
+     - `25-fast-first-runs.rst`_
+   * - 26
+     - all, 1.6 levels
+     - clock ECO on the routed top, sign-off of both 1.6 levels, make signoff from a clean clone
+     - +0.200 / +0.292
+     - 0
+     - +0.037 / +0.080
+     - 4 cells, 1 track
+     - 0
+     - 770,149 / 294,880
+     - `26-release-1.6.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -303,3 +333,6 @@ run stands beside this table.
 .. _21-mbist-first-runs.rst: 21-mbist-first-runs.rst
 .. _22-signoff-1.5.rst: 22-signoff-1.5.rst
 .. _23-release-1.5.rst: 23-release-1.5.rst
+.. _24-fast-trial.rst: 24-fast-trial.rst
+.. _25-fast-first-runs.rst: 25-fast-first-runs.rst
+.. _26-release-1.6.rst: 26-release-1.6.rst
