@@ -38,6 +38,7 @@ ci-flow: tile-synth tile-place tile-eq
 include eco/min_range/source.mk
 include eco/discard_irq/source.mk
 include eco/mbist/source.mk
+include eco/crossing/source.mk
 include eco/fast/source.mk
 -include $(sort $(wildcard tools/*.mk))
 include model/cases.mk
@@ -202,7 +203,7 @@ antenna-self-test: $(ANTENNA)/strict.drc
 # the window of the test (signoff/ddn_top_mbist_test.toml), judged against the top's drop limit.
 MBIST_TEST_POWER := $(BUILD)/mbist-power
 .PHONY: mbist-test-power
-mbist-test-power: $(BUILD)/mbist/6_final.odb $(MBIST_SRC)/patched.sha1
+mbist-test-power: $(BUILD)/mbist/6_final.odb $(CROSSING_SRC)/patched.sha1
 	signoff run signoff/ddn_top_mbist_test.toml --only power,ir --out $(MBIST_TEST_POWER) | tee $(MBIST_TEST_POWER).log
 	grep -q '^PASS  power' $(MBIST_TEST_POWER).log
 	grep -q '^PASS  ir' $(MBIST_TEST_POWER).log

@@ -221,8 +221,10 @@ def first_pixel(beat):
     return beat.user and not beat.last
 
 
-def frame_protocol(beats, configs, discarded=None):
-    # discarded, when given, collects (beat index, state) of every discard, FRAME for a mismatch inside a frame
+def frame_protocol(beats, configs, discarded=None, pair_errors=True):
+    # discarded, when given, collects (beat index, state) of every discard, FRAME for a mismatch inside a frame.
+    # Without pair_errors a pixel with tuser and tlast outside a frame is an error only after a clean frame end,
+    # as in the RTL before the crossing mends, whose cases are written so.
     state = SYNC
     discards = 0
     errors = 0
@@ -249,9 +251,9 @@ def frame_protocol(beats, configs, discarded=None):
                     discards += 1
                     if discarded is not None:
                         discarded.append((index, state))
-                    if state == WAIT:
+                    if state == WAIT or (pair_errors and beat.user and beat.last):
                         errors += 1
-                        state = SYNC
+                    state = SYNC
                     break
 
             column = position % FRAME_WIDTH
@@ -300,9 +302,9 @@ def denoise_frame(frame, low, high, candidates):
     return denoise_pixels(frame_low, frame_high, void, frame.config, candidates)
 
 
-def run(beats, configs, candidates):
+def run(beats, configs, candidates, pair_errors=True):
     beats = [beat if isinstance(beat, Beat) else Beat(*beat) for beat in beats]
-    frames, discards, errors, open_frame = frame_protocol(beats, configs)
+    frames, discards, errors, open_frame = frame_protocol(beats, configs, pair_errors=pair_errors)
     low, high = beat_arrays(beats)
 
     output = []
@@ -395,11 +397,13 @@ def main(argv=None):
     parser.add_argument("name", help="case name, for example workload")
     parser.add_argument("--cases", default=str(CASES), help="case directory")
     parser.add_argument("--candidates", type=int, default=None, help="candidates per pixel (default from the case or ddn_pkg)")
+    parser.add_argument("--before-mends", action="store_true",
+                        help="count errors as the RTL before the crossing mends, as the cases of releases 1.1 to 1.4 do")
     arguments = parser.parse_args(argv)
 
     candidates = arguments.candidates or CASE_CANDIDATES.get(arguments.name) or package_candidates()
     configs, beats, expected, summary = read_case(arguments.name, arguments.cases)
-    result = run(beats, configs, candidates)
+    result = run(beats, configs, candidates, pair_errors=not arguments.before_mends)
 
     valid = sum(1 for beat in result.output if (beat.data >> 13) & 1)
     closed = sum(1 for frame in result.frames if frame.closed)

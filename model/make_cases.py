@@ -614,6 +614,12 @@ DISCARD_CASE_LIST = [
     ("short_frames", short_frames, 17),
 ]
 
+# The crossing mends count an error for a pixel with tuser and tlast wherever it arrives. Of all cases only
+# this one has such a pixel outside a frame and not after a clean frame end, so only its counts change.
+CROSSING_CASE_LIST = [
+    ("double_markers", double_markers, 8),
+]
+
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the Ophicleide-DDN test cases.")
@@ -623,6 +629,8 @@ def main(argv=None):
     release = parser.add_mutually_exclusive_group()
     release.add_argument("--eco", action="store_true", help="write the release 1.2 cases instead of those of 1.1")
     release.add_argument("--discard", action="store_true", help="write the release 1.4 cases instead of those of 1.1")
+    release.add_argument("--crossing", action="store_true",
+                         help="write the cases that the crossing mends change, with their error count")
     arguments = parser.parse_args(argv)
 
     default_candidates = arguments.candidates or model.package_candidates()
@@ -633,7 +641,13 @@ def main(argv=None):
         parser.error(f"unknown case {' '.join(unknown)}, known: {' '.join(known)}")
 
     # named cases come from any list; without names, one whole list
-    selected = DISCARD_CASE_LIST if arguments.discard else ECO_CASE_LIST if arguments.eco else CASE_LIST
+    selected = CASE_LIST
+    if arguments.eco:
+        selected = ECO_CASE_LIST
+    elif arguments.discard:
+        selected = DISCARD_CASE_LIST
+    elif arguments.crossing:
+        selected = CROSSING_CASE_LIST
     for name, generate, seed in every_case:
         if arguments.names and name not in arguments.names:
             continue
@@ -642,7 +656,7 @@ def main(argv=None):
         candidates = model.CASE_CANDIDATES.get(name, default_candidates)
         rng = np.random.default_rng(seed)
         configs, beats = generate(rng)
-        result = model.run(beats, configs, candidates)
+        result = model.run(beats, configs, candidates, pair_errors=arguments.crossing)
         if result.open_frame is not None or len(result.frames) != len(configs):
             raise RuntimeError(f"{name}: {len(result.frames)} frames for {len(configs)} configurations")
         model.write_case(name, configs, beats, result, arguments.out)

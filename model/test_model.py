@@ -250,14 +250,29 @@ def test_pixel_with_tuser_and_tlast_never_starts_a_frame():
     both = Beat(word((5, 300)), True, True)
     good = frame_beats(1, {}, fill=word((5, 300)))
 
-    # discarded in SYNC, a mismatch after a frame, and inside a frame it closes the frame unheld
+    # an error and a discard in SYNC and after a frame, and inside a frame it closes the frame unheld
     beats = [both] + good + [both] + good[:100] + [both] + good[100:] + good
     result = run(beats, [Config(1)] * 3, 4)
-    assert (result.errors, result.discards, len(result.frames)) == (2, 159, 3)
+    assert (result.errors, result.discards, len(result.frames)) == (3, 159, 3)
     output = words(result)
     assert (output[256:356] >> 13 == 1).all()
     assert (output[356:512] >> 13 == 0).all()
     assert (output[512:] == VALID | 1200).all()
+
+    # before the crossing mends the one in SYNC is not counted
+    before = model.run(beats, [Config(1)] * 3, 4, pair_errors=False)
+    assert (before.errors, before.discards, words(before).tolist()) == (2, 159, output.tolist())
+
+
+def test_pixel_with_tuser_and_tlast_is_an_error_in_every_state():
+    both = Beat(word((5, 300)), True, True)
+    good = frame_beats(1, {}, fill=word((5, 300)))
+    short = good[:1] + [good[1]._replace(last=True)]
+
+    # in SYNC after other discards, after a short row, and twice after a clean frame end
+    beats = [good[5], both] + short + [both] + good + [both, both] + good
+    result = run(beats, [Config(1)] * 3, 4)
+    assert (result.errors, result.discards, len(result.frames)) == (5, 6, 3)
 
 
 def test_frame_rows_zero_means_256():
@@ -435,7 +450,7 @@ def test_case_files_match_the_model(name):
     for extension in ("cfg", "in", "out", "sum"):
         with open(model.CASES / f"{name}.{extension}") as handle:
             assert handle.readline().rstrip("\n") == model.GENERATED
-    assert model.main([name]) == 0
+    assert model.main([name, "--before-mends"]) == 0
 
 
 def test_temporal_case_expectations():
@@ -486,7 +501,7 @@ def test_eco_cases_are_the_generator_s(eco_cases, tmp_path):
 
 @pytest.mark.parametrize("name", ["gate", "gate_void"])
 def test_eco_case_files_match_the_model(eco_cases, name):
-    assert model.main([name, "--cases", str(eco_cases)]) == 0
+    assert model.main([name, "--cases", str(eco_cases), "--before-mends"]) == 0
     configs = model.read_case(name, eco_cases)[0]
     assert all(config.min_range for config in configs[:4])
 
@@ -565,13 +580,13 @@ def test_discard_cases_are_the_generator_s(eco_cases, discard_cases, tmp_path):
 
 @pytest.mark.parametrize("name", ["frame_discards", "short_frames"])
 def test_discard_case_files_match_the_model(discard_cases, name):
-    assert model.main([name, "--cases", str(discard_cases)]) == 0
+    assert model.main([name, "--cases", str(discard_cases), "--before-mends"]) == 0
 
 
 def test_frame_discards_come_from_mismatches_in_running_frames(discard_cases):
     configs, beats, expected, summary = model.read_case("frame_discards", discard_cases)
     discarded = []
-    model.frame_protocol(beats, configs, discarded)
+    model.frame_protocol(beats, configs, discarded, pair_errors=False)
     assert len(discarded) == summary[3] == summary[4] == 3
     assert all(state == model.FRAME for index, state in discarded)
     assert all(model.first_pixel(beats[index + 1]) for index, state in discarded)
@@ -580,3 +595,44 @@ def test_frame_discards_come_from_mismatches_in_running_frames(discard_cases):
 def test_short_frames_have_errors_without_a_discard(discard_cases):
     configs, beats, expected, summary = model.read_case("short_frames", discard_cases)
     assert summary[3:] == [0, 2]
+
+
+# the cases that the crossing mends change, after the patches of releases 1.2, 1.4 and 1.5
+
+CROSSING_PATCH = model.REPOSITORY / "eco" / "crossing" / "cases.patch"
+
+
+@pytest.fixture(scope="module")
+def crossing_cases(tmp_path_factory):
+    root = tmp_path_factory.mktemp("crossing")
+    shutil.copytree(model.CASES, root / "tests" / "cases")
+    for path in (ECO_PATCH, DISCARD_PATCH, CROSSING_PATCH):
+        with open(path) as patch:
+            subprocess.run(["patch", "-s", "-p1", "-d", str(root), "--no-backup-if-mismatch", "-r", "-"], stdin=patch,
+                           check=True)
+    return root / "tests" / "cases"
+
+
+def test_crossing_cases_are_the_generator_s(discard_cases, crossing_cases, tmp_path):
+    assert make_cases.main(["--crossing", "--out", str(tmp_path)]) == 0
+    written = sorted(path.name for path in tmp_path.iterdir())
+    assert len(written) == 4 * len(make_cases.CROSSING_CASE_LIST)
+    match, mismatch, errors = filecmp.cmpfiles(crossing_cases, tmp_path, written, shallow=False)
+    assert (mismatch, errors) == ([], [])
+
+    # only the summaries of those cases change, and only in their error count
+    changed = []
+    for path in discard_cases.iterdir():
+        if path.name != "README.rst" and not filecmp.cmp(path, crossing_cases / path.name, shallow=False):
+            changed.append(path.name)
+    assert sorted(changed) == sorted(f"{name}.sum" for name, generate, seed in make_cases.CROSSING_CASE_LIST)
+    for name in changed:
+        old = model.data_lines(discard_cases / name)[0].split()
+        new = model.data_lines(crossing_cases / name)[0].split()
+        assert old[:4] == new[:4] and int(new[4], 16) > int(old[4], 16)
+
+
+@pytest.mark.parametrize("name", sorted(path.stem for path in model.CASES.glob("*.sum")) + ["gate", "gate_void",
+                         "workload_gate", "tiny_gate", "frame_discards", "short_frames"])
+def test_crossing_case_files_match_the_model(crossing_cases, name):
+    assert model.main([name, "--cases", str(crossing_cases)]) == 0
