@@ -1,10 +1,10 @@
 {
   "top": "ddn_top",
   "files": [
-    "build/eco/mbist/src/rtl/ddn_pkg.sv",
-    "build/eco/mbist/src/rtl/common/*.sv",
-    "build/eco/mbist/src/rtl/tile/*.sv",
-    "build/eco/mbist/src/rtl/top/*.sv"
+    "build/eco/crossing/src/rtl/ddn_pkg.sv",
+    "build/eco/crossing/src/rtl/common/*.sv",
+    "build/eco/crossing/src/rtl/tile/*.sv",
+    "build/eco/crossing/src/rtl/top/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -34,25 +34,25 @@
   "bench": {
     "top": "ddn_tb",
     "files": [
-      "build/eco/mbist/src/tb/*.sv"
+      "build/eco/crossing/src/tb/*.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/mbist/src/tests/cases"
+      "build/eco/crossing/src/tests/cases"
     ],
     "plusargs": [
-      "+test=workload +cases=build/eco/mbist/src/tests/cases",
-      "+test=short +seed=2 +cases=build/eco/mbist/src/tests/cases",
-      "+test=edges +seed=3 +cases=build/eco/mbist/src/tests/cases",
-      "+test=rows +seed=4 +cases=build/eco/mbist/src/tests/cases",
-      "+test=temporal +seed=5 +cases=build/eco/mbist/src/tests/cases",
-      "+test=protocol +seed=6 +cases=build/eco/mbist/src/tests/cases",
-      "+test=resets +seed=7 +cases=build/eco/mbist/src/tests/cases",
-      "+test=reset_min +seed=8 +cases=build/eco/mbist/src/tests/cases",
-      "+test=ties +seed=9 +cases=build/eco/mbist/src/tests/cases",
-      "+test=registers +seed=10 +cases=build/eco/mbist/src/tests/cases",
-      "+test=gate +seed=11 +cases=build/eco/mbist/src/tests/cases",
-      "+test=gate_stream +seed=12 +cases=build/eco/mbist/src/tests/cases"
+      "+test=workload +cases=build/eco/crossing/src/tests/cases",
+      "+test=short +seed=2 +cases=build/eco/crossing/src/tests/cases",
+      "+test=edges +seed=3 +cases=build/eco/crossing/src/tests/cases",
+      "+test=rows +seed=4 +cases=build/eco/crossing/src/tests/cases",
+      "+test=temporal +seed=5 +cases=build/eco/crossing/src/tests/cases",
+      "+test=protocol +seed=6 +cases=build/eco/crossing/src/tests/cases",
+      "+test=resets +seed=7 +cases=build/eco/crossing/src/tests/cases",
+      "+test=reset_min +seed=8 +cases=build/eco/crossing/src/tests/cases",
+      "+test=ties +seed=9 +cases=build/eco/crossing/src/tests/cases",
+      "+test=registers +seed=10 +cases=build/eco/crossing/src/tests/cases",
+      "+test=gate +seed=11 +cases=build/eco/crossing/src/tests/cases",
+      "+test=gate_stream +seed=12 +cases=build/eco/crossing/src/tests/cases"
     ],
     "timescale": "1ns/1ps"
   },

@@ -56,6 +56,20 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "outside pin, asserted asynchronously and released through the two-flop reset synchronizer"
 
+# the compute half of the status handshake takes hresetn through a reset synchronizer of its own on clk,
+# which scan shift bypasses as it does the compute reset's
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+modes = ["shift"]
+reason = "test_mode routes hresetn around its synchronizer on clk to the status toggle and snapshot, as scan needs"
+
+[[crossing]]
+scheme = "reset"
+from = ["hresetn"]
+modes = ["func"]
+reason = "the fabric reset, released on hclk, reaches the clk registers of the status handshake only through a two-flop reset synchronizer on clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["config_sync.req", "config_sync.status_ack"]
@@ -74,12 +88,12 @@ reason = "compute-side acknowledge, copy request and status toggle, each a regis
 [[crossing]]
 scheme = "qualified"
 from = ["config_sync.transfer_copy"]
-reason = "the transfer copy is held while the request is open, and staging loads only on the synchronized request"
+reason = "the transfer copy loads only while the request and the synchronized acknowledge are low and never while hresetn is asserted, so it is held while the compute side can sample it, and staging loads only on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["config_sync.snapshot"]
-reason = "the status snapshot is held until its toggle is answered, and the fabric loads it only on the synchronized toggle"
+reason = "the status snapshot is held until its toggle is answered and is reset only with the fabric side, never by rst_n, and the fabric loads it only on the synchronized toggle"
 
 # the register block answers with zero wait states and never signals an error
 [[allow]]

@@ -5,6 +5,6 @@ include = "signoff/ddn_top_mbist.toml"
 name = "ddn_top_mbist_test"
 
 [power]
-workload = "+test=short +seed=2 +cases=build/eco/mbist/src/tests/cases"
+workload = "+test=short +seed=2 +cases=build/eco/crossing/src/tests/cases"
 from_ns = "mbist_test_from_ns"
 to_ns = "mbist_test_to_ns"
