@@ -62,12 +62,12 @@ metal-inside-check: private INSIDE_TB = $(DISCARD_SRC)/tb
 metal-inside-check: private INSIDE_ARGS += +cases=$(DISCARD_SRC)/tests/cases
 metal-inside-check: $(DISCARD_SRC)/patched.sha1
 
-# release 1.5 in the same way, on the patches of all three releases
+# release 1.5 in the same way, on the patches of all three releases and the crossing mends
 mbist-inside-check: private INSIDE_DIR = $(MBIST)/inside
 mbist-inside-check: private INSIDE_RTL = $(MBIST_RTL)
-mbist-inside-check: private INSIDE_TB = $(MBIST_SRC)/tb
-mbist-inside-check: private INSIDE_ARGS += +cases=$(MBIST_SRC)/tests/cases
-mbist-inside-check: $(MBIST_SRC)/patched.sha1
+mbist-inside-check: private INSIDE_TB = $(CROSSING_SRC)/tb
+mbist-inside-check: private INSIDE_ARGS += +cases=$(CROSSING_SRC)/tests/cases
+mbist-inside-check: $(CROSSING_SRC)/patched.sha1
 
 # $(1) folder, $(2) top, $(3) runs file, $(4) sources, $(5) plusargs after each run's own. A run passes on a line
 # BENCH PASS and no BENCH FAIL; a run that does not build or prints nothing fails, and so does a runs file without

@@ -149,12 +149,10 @@ $(FAST_TOP)/5_1_grt.odb $(FAST_TOP)/5_1_grt.def &: $(FAST_TOP)/grt.sha1
 	grep -h '^antennas:' $(FAST_TOP_LOGS)/5_1_grt.log
 	$(call fast_top_corners,5_1_grt,global_routing)
 
-# Detailed routing, only from a global route within FAST_TOP_OVERFLOW_LIMIT. With the spares off the
-# SRAMs' pin edges and the staging trees' buffers off the columns' inner edges, four router cells stay
-# one track over: three on Metal2 beside the west column's inner edge at y = 1,296 um, where release 1.5
-# left one of its two, and one in the column gap (runs/25). The plan allows two; the detailed route
-# finishes all four with no violation.
-FAST_TOP_OVERFLOW_LIMIT := 4
+# Detailed routing, only from a global route within FAST_TOP_OVERFLOW_LIMIT, the plan's two router cells
+# one track over. With the spares off the SRAMs' pin edges and the staging trees' buffers off the columns'
+# inner edges, one cell on Metal2 stays over (runs/27).
+FAST_TOP_OVERFLOW_LIMIT := 2
 
 $(FAST_TOP)/route.sha1: $(FAST_TOP)/5_1_grt.odb FORCE
 	$(call stamp,$(FAST_TOP)/5_1_grt.def $(FAST_TOP)/5_1_grt.sdc $(FAST_TOP_STAGE_FILES),$(TOOL_VERSIONS))
@@ -168,33 +166,15 @@ $(FAST_TOP)/5_route.odb $(FAST_TOP)/5_route.def &: $(FAST_TOP)/route.sha1
 	$(call fast_top_save,5_route,5_route.sdc)
 	grep -h 'Total number of violations\|ANT-\|violated' $(FAST_TOP_LOGS)/5_2_route.log | tail -n 4
 
-# The clock ECO on the routed database: the clock buffers of flow/fast/clock_eco.txt are resized in
-# place, legalised among the locked cells, and their nets alone routed again (runs/26).
-FAST_TOP_CLOCK_ECO := flow/fast/clock_eco.txt
-
-$(FAST_TOP)/clock_eco.sha1: $(FAST_TOP)/5_route.odb FORCE
-	$(call stamp,$(FAST_TOP)/5_route.def $(FAST_TOP)/5_route.sdc $(FAST_TOP_CLOCK_ECO) flow/fast/clock_eco.tcl \
-	  flow/eco/common.tcl $(FAST_TOP_STAGE_FILES) $(FAST_TOP_FLOW_SDC) $(FAST_TOP_TILE_LIB) $(FAST_TOP_TILE_FAST_LIB),$(TOOL_VERSIONS))
-
-$(FAST_TOP)/5_4_clock.odb $(FAST_TOP)/5_4_clock.def &: $(FAST_TOP)/clock_eco.sha1
-	ODB_FILE=$(FAST_TOP)/5_route.odb SLOW_LIB_FILES="$(FAST_TOP_LIBS)" FAST_LIB_FILES="$(FAST_TOP_FAST_LIBS)" \
-	  SDC_FILE=$(FAST_TOP_FLOW_SDC) DDN_MODE=func ECO_CHANGES=$(FAST_TOP_CLOCK_ECO) \
-	  DRC_REPORT=$(FAST_TOP)/5_4_clock_drc.rpt FILLER_REPORT=$(FAST_TOP)/5_4_clock_fill.txt ODB_OUT=$(FAST_TOP)/5_4_clock.odb \
-	  $(LAYPNR_RUN) flow/fast/clock_eco.tcl > $(FAST_TOP)/5_4_clock.log 2>&1
-	grep -h '^clock eco:\|^fill:\|Number of violations\|ANT-000[12]' $(FAST_TOP)/5_4_clock.log | tail -n 9
-	test "$$(grep 'Number of violations' $(FAST_TOP)/5_4_clock.log | tail -n 1 | awk '{print $$NF}')" = 0.
-	ODB_FILE=$(FAST_TOP)/5_4_clock.odb DEF_FILE=$(FAST_TOP)/5_4_clock.def VERILOG_FILE=$(FAST_TOP)/5_4_clock.v \
-	  $(LAYPNR_RUN) flow/top/save.tcl > $(FAST_TOP)/orfs/save_5_4_clock.log
-
 # final database with extracted parasitics, and its GDS with the SRAMs' and tiles' layouts and the L outline
-$(FAST_TOP)/final.sha1: $(FAST_TOP)/5_4_clock.odb FORCE
-	$(call stamp,$(FAST_TOP)/5_4_clock.def $(FAST_TOP)/5_route.sdc $(FAST_TOP_STAGE_FILES) $(FAST_TOP_TILE_GDS) \
+$(FAST_TOP)/final.sha1: $(FAST_TOP)/5_route.odb FORCE
+	$(call stamp,$(FAST_TOP)/5_route.def $(FAST_TOP)/5_route.sdc $(FAST_TOP_STAGE_FILES) $(FAST_TOP_TILE_GDS) \
 	  flow/top/outline_gds.py,$(TOOL_VERSIONS))
 
 $(FAST_TOP)/6_final.odb $(FAST_TOP)/6_final.def $(FAST_TOP)/6_final.v $(FAST_TOP)/6_final.spef $(FAST_TOP)/ddn_top.gds &: \
     $(FAST_TOP)/final.sha1
 	mkdir -p $(FAST_TOP_RESULTS)
-	cp $(FAST_TOP)/5_4_clock.odb $(FAST_TOP_RESULTS)/5_route.odb
+	cp $(FAST_TOP)/5_route.odb $(FAST_TOP_RESULTS)/5_route.odb
 	cp $(FAST_TOP)/5_route.sdc $(FAST_TOP_RESULTS)/5_route.sdc
 	$(FAST_TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(FAST_TOP_ORFS) do-gds
@@ -211,12 +191,11 @@ $(FAST_TOP)/%_mbist.png: $(FAST_TOP)/%.def flow/mbist/image.tcl flow/mbist/wrapp
 	grep '^image:' $(basename $@).log
 	test -s $@
 
-.PHONY: fast-top-floorplan fast-top-place fast-top-cts fast-top-grt fast-top-route fast-top-clock-eco fast-top-final fast-top-picture
+.PHONY: fast-top-floorplan fast-top-place fast-top-cts fast-top-grt fast-top-route fast-top-final fast-top-picture
 fast-top-floorplan: $(FAST_TOP)/2_floorplan.odb
 fast-top-place: $(FAST_TOP)/3_place.odb $(FAST_TOP)/3_place.spares.txt
 fast-top-cts: $(FAST_TOP)/4_cts.odb
 fast-top-grt: $(FAST_TOP)/5_1_grt.odb
 fast-top-route: $(FAST_TOP)/5_route.odb
-fast-top-clock-eco: $(FAST_TOP)/5_4_clock.odb
 fast-top-final: $(FAST_TOP)/6_final.odb $(FAST_TOP)/ddn_top.gds $(FAST_TOP)/6_final.spares.txt
 fast-top-picture: $(FAST_TOP)/3_place_mbist.png $(FAST_TOP)/6_final_mbist.png
