@@ -67,6 +67,7 @@ reason = "test_mode routes hresetn around its synchronizer on clk to the status 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
+to = ["status_reset.meta", "status_reset.held"]
 modes = ["func"]
 reason = "the fabric reset, released on hclk, reaches the clk registers of the status handshake only through a two-flop reset synchronizer on clk"
 
