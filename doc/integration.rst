@@ -32,7 +32,7 @@ Release 1.5
 
 Release 1.5 adds a memory test of the 36 SRAMs, the registers ``MBIST_CTRL``, ``MBIST_STATUS``, ``MBIST_FAIL0`` and ``MBIST_FAIL1`` at 0x30 to 0x3C, and three ports on the west edge, ``mbist_start``, ``mbist_done`` and ``mbist_fail`` (see the Ophicleide-DDN interface specification, Memory test). Software of release 1.4 that never writes 0x30 to 0x3C sees the same registers and streams. Reads of 0x30 to 0x3C return the test's state where 1.4 returned 0.
 
-An SoC test controller runs the test through the ports. It asserts ``rst_n`` for at least 4 ``clk`` cycles with ``clk`` at 7.5 ns, releases it, holds ``mbist_start`` low from before the release until at least 8 ``clk`` cycles after it, and then raises it. Right after ``rst_n`` the pipeline is empty and no frame waits, so the request is always taken. ``mbist_done`` rises at the 1,673rd or 1,674th ``clk`` edge after ``mbist_start`` rises (12.6 us), and ``mbist_fail`` is valid with it and stays until the next test or ``rst_n``. A controller that starts the test while frames run must first stop the input stream and wait for the drain, about 1,024 cycles after the last pixel of a frame. A request refused there shows only in ``MBIST_STATUS.REFUSED``, and ``mbist_done`` stays low, so the controller must bound its wait. Software starts the test by ``MBIST_CTRL.START`` and polls ``MBIST_STATUS`` until ``BUSY`` is 0, then reads ``DONE``, ``FAIL``, ``REFUSED`` and the flags. The flags name the failing macros by strip and slot. The test leaves the SRAM contents unspecified, so the next frame starts as after ``rst_n``, without earlier rows or depths.
+An SoC test controller runs the test through the ports. It asserts ``rst_n`` for at least 4 ``clk`` cycles with ``clk`` at 7.5 ns, releases it, holds ``mbist_start`` low from before the release until at least 8 ``clk`` cycles after it, and then raises it. Right after ``rst_n`` the pipeline is empty and no frame waits, so the request is always taken. ``mbist_done`` rises at the 1,673rd or 1,674th ``clk`` edge after ``mbist_start`` rises (12.6 us), and ``mbist_fail`` is valid with it and stays until the next test or ``rst_n``. A controller that starts the test while frames run must first stop the input stream and wait for the drain, about 1,024 cycles after the last pixel of a frame. A request refused there shows only in ``MBIST_STATUS.REFUSED``, and ``mbist_done`` keeps its level, so a controller that finds ``mbist_done`` high waits for it to fall at the start of the test, and every controller bounds its wait. Software starts the test by ``MBIST_CTRL.START`` and polls ``MBIST_STATUS`` until ``BUSY`` is 0, then reads ``DONE``, ``FAIL``, ``REFUSED`` and the flags. The flags name the failing macros by strip and slot. The test leaves the SRAM contents unspecified, so the next frame starts as after ``rst_n``, without earlier rows or depths.
 
 The test accesses all 36 macros in every cycle, against about 0.7 of them on average in the workload, and the block's power rises while it runs. Sign-off's power analysis on the window of a test gives 329.97 mW for the block with its tiles, 286.72 mW of it in the SRAMs, against 183.74 mW on the workload, and a static drop of 0.354% on both (runs/22).
 

@@ -400,7 +400,7 @@ A tile whose front reaches the strip's last column needs the neighbour's first c
 Steps and void pixels
 =====================
 
-The feeder issues a step for each accepted pixel of a frame, for each void pixel of a frame that was closed early, and for each void pixel of a void row. A step also needs room in the output skid buffer for every result that can still arrive before the step takes effect, and a valid configuration. Output backpressure thus stalls every front at once, and no result is lost.
+The feeder issues a step for each accepted pixel of a frame, for each void pixel of a frame that was closed early, and for each void pixel of a void row. A step, a void one included, also needs a valid configuration and a free entry in the output skid buffer after the result written in that cycle. Output backpressure thus stalls every front at once, and no result is lost.
 
 Void rows drain the pipeline when a frame has ended and no next frame can start. They are issued only at a row boundary, and a void row, once started, runs to its end. Their rows are not frame rows (in_frame = 0), so they yield no output.
 
