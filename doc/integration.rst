@@ -85,6 +85,19 @@ Each of the 24 scan chains that leave a tile ends in a flop of the top beside it
 those chains are one flop longer than in 1.5 (416 or 417 flops), and the chains' order in the 1.6 hand-off
 netlist counts it. The test controller's shift at 25 MHz is unchanged.
 
+Mends of the delivered tops
+===========================
+
+The 133 MHz and 150 MHz tops are built with four mends of the top's configuration crossing, feeder and
+memory test registers, and laid out anew on the same outline, pins, SRAM and tile places and tile views, so
+an SoC floorplan built for 1.5 or 1.6 takes them as they stand (see the Ophicleide-DDN specification, Mends
+of the delivered tops). Releases 1.1 to 1.4, and the 1.5 and 1.6 tops as first delivered, keep these faults:
+``hresetn`` during a configuration transfer can stage and apply the defaults, or a mix of two sets, before
+its release, ``rst_n`` alone can leave ``ERRORS``, ``DISCARDS`` and ``CONFIG_VALID``, and from 1.5
+``MBIST_STATUS``, at their old values until its release, a pixel with ``tuser`` and ``tlast`` outside a frame
+counts no error, and from 1.5 a refused ``START`` shows the earlier result for one ``hclk`` cycle before
+``REFUSED`` is set.
+
 Hand-off views
 ==============
 

@@ -338,13 +338,13 @@ All registers are reset by ``hresetn``, and the reset values are those read in t
    * - bit
      - meaning
    * - [0] ``ERROR``
-     - sticky protocol error. It is set by every protocol error that the compute side reports after the first status update following ``hresetn``, and cleared by writing 1 to it. A set and a clear at the same edge leave it set.
+     - sticky protocol error. It is set by every protocol error that the compute side reports, and cleared by writing 1 to it. A set and a clear at the same edge leave it set.
    * - [1] ``BUSY``
      - a configuration transfer is open or waits to start. It is 1 from the edge that ends the data phase of a ``COMMIT`` write until the set has been staged on the compute side and the handshake has closed, after every release of ``hresetn`` until the defaults have been sent, and from the copy request after ``rst_n`` falls until that copy has been staged and the handshake has closed.
    * - [2] ``CONFIG_VALID``
      - the compute side has applied a configuration since its last ``rst_n``
    * - [3] ``DISCARD``
-     - sticky discard, from release 1.4. It is set by every input pixel that the compute side discards, that is every pixel that ``DISCARDS`` counts, also after ``DISCARDS`` has saturated, and that it reports after the first status update following ``hresetn``. It is cleared by writing 1 to it. A set and a clear at the same edge leave it set. Releases 1.0 to 1.3 read 0 here.
+     - sticky discard, from release 1.4. It is set by every input pixel that the compute side discards, that is every pixel that ``DISCARDS`` counts, also after ``DISCARDS`` has saturated, and that it reports. It is cleared by writing 1 to it. A set and a clear at the same edge leave it set. Releases 1.0 to 1.3 read 0 here.
 
 A returned value reaches the registers at most 16 ``hclk`` cycles after it changes in the compute domain, with both clocks at their nominal rates. ``ERROR`` and ``DISCARD``, and so ``irq``, follow one cycle later: each is set at most 17 ``hclk`` cycles after the error or the discard that sets it. A pixel's error or discard occurs when the feeder judges it, which is at the head of the input buffer while the block looks for a frame start or outputs void positions, and at the step that takes it in a frame.
 
@@ -432,7 +432,7 @@ Results
 
 ``mbist_done`` and ``mbist_fail`` are the compute side's ``DONE`` and ``FAIL``. Both are 0 from the start of a test, rise together at its end, and stay until the next test starts or ``rst_n``. ``FAIL`` is the OR of the 36 flags. Flag m is that of the macro of strip s in slot k, with m = 9s + k, k = 0 to 3 for candidate slots 0 to 3 and k = 4 to 8 for depth slots 0 to 4. ``MBIST_FAIL0`` bit m holds flags 0 to 31 and ``MBIST_FAIL1`` bit m - 32 flags 32 to 35. The flags read 0 while a test runs.
 
-The registers are copies of the compute side's state, returned with the status copies. From the edge that ends the data phase of a ``START`` write, ``MBIST_STATUS`` reads ``BUSY`` = 1, ``DONE`` = 0 and ``FAIL`` = 0, and both flag registers read 0, until a status update arrives that answers that request. The registers then follow the compute side, so a poll of ``DONE`` after ``START`` never returns the result of an earlier test. When the request was refused, they show the earlier result again, with ``REFUSED`` set. ``REFUSED`` is set at the latest by the update that answers the refused request, and can be set one update earlier. A test started from the port shows in the registers with the next status update.
+The registers are copies of the compute side's state, returned with the status copies. From the edge that ends the data phase of a ``START`` write, ``MBIST_STATUS`` reads ``BUSY`` = 1, ``DONE`` = 0 and ``FAIL`` = 0, and both flag registers read 0, until a status update arrives that answers that request. The registers then follow the compute side, so a poll of ``DONE`` after ``START`` never returns the result of an earlier test. When the request was refused while no test runs, they show the earlier result again, with ``REFUSED`` set. A request refused because a test runs is answered with that test's state, ``BUSY`` = 1 and ``DONE`` = 0, or with its result if the test ends before the answer. ``REFUSED`` is set at the latest by the update that answers the refused request, and can be set one update earlier. A test started from the port shows in the registers with the next status update.
 
 .. list-table:: ``MBIST_STATUS``
    :header-rows: 1
@@ -447,7 +447,7 @@ The registers are copies of the compute side's state, returned with the status c
    * - [2] ``FAIL``
      - the last test found at least one fault
    * - [3] ``REFUSED``
-     - sticky, set by every refused request that the compute side reports after the first status update following ``hresetn``, and cleared by writing 1 to it. A set and a clear at the same edge leave it set.
+     - sticky, set by every refused request that the compute side reports, and cleared by writing 1 to it. A set and a clear at the same edge leave it set.
 
 A ``START`` written while an earlier one is still unanswered joins it, and one test or refusal answers both. A ``START`` written after the answer has arrived but while the request handshake is still closing waits and is sent once it has closed.
 
@@ -456,7 +456,7 @@ Resets
 
 ``rst_n`` ends a running test at once and clears ``DONE``, ``FAIL`` and the flags on the compute side, which the next status update carries to the registers. It never starts a test. A ``START`` that has not been answered when ``rst_n`` is asserted, or that reaches the compute side while ``rst_n`` is low, is answered by the reset itself: no test and no refusal, and the registers show ``BUSY`` = 0 and ``DONE`` = 0.
 
-``hresetn`` clears ``MBIST_STATUS`` and the flag registers until the next status update, which loads ``BUSY``, ``DONE``, ``FAIL`` and the flags again. A refusal reported in that first update is dropped, since the update may repeat one taken before the reset. A refusal after the release of ``hresetn`` is never dropped. A test keeps running through ``hresetn``. A ``START`` written at least one ``hclk`` cycle before ``hresetn`` is asserted is answered exactly once, one written in the last cycle before it may or may not start a test, and one written in the cycle in which ``hresetn`` is asserted is lost.
+``hresetn`` clears ``MBIST_STATUS`` and the flag registers until the next status update, which loads ``BUSY``, ``DONE``, ``FAIL`` and the flags again. A refusal just before ``hresetn`` is asserted can be lost from ``REFUSED``, as an error can from ``ERROR``. A refusal after the release of ``hresetn`` is never dropped. A test keeps running through ``hresetn``. A ``START`` written at least one ``hclk`` cycle before ``hresetn`` is asserted is answered exactly once, one written in the last cycle before it may or may not start a test, and one written in the cycle in which ``hresetn`` is asserted is lost.
 
 Input stream
 ============

@@ -444,7 +444,7 @@ Transfer
 
 The transfer is a four-phase handshake.
 
-1. The fabric side loads its transfer copy from the registers, then raises ``req``. The copy is loaded only while ``req`` and the synchronized acknowledge are both low, and it is not reset.
+1. The fabric side loads its transfer copy from the registers, then raises ``req``. The copy is loaded only while ``req`` and the synchronized acknowledge are both low, never while ``hresetn`` is asserted nor at the first ``hclk`` edge after its release, and it is not reset.
 2. The compute side synchronizes ``req``. On ``req`` high and ``ack`` low it copies the transfer copy into its staging registers, marks the staged set pending and raises ``ack``.
 3. The fabric side drops ``req`` on the synchronized ``ack``, and the compute side drops ``ack`` on ``req`` low.
 4. The transfer ends when the fabric side sees ``ack`` low.
@@ -463,7 +463,9 @@ After every release of ``hresetn``, the fabric side sends one copy of the defaul
 Status
 ------
 
-The compute side returns ``ERRORS``, ``DISCARDS`` and its configuration-valid flag to ``hclk`` by a toggle handshake. It takes a snapshot, toggles, and holds the snapshot until the fabric side's answer comes back, then takes the next one, so the fabric's copies are refreshed continuously. Each snapshot also carries a flag that is set when a protocol error has occurred since the previous snapshot. The fabric side sets ``STATUS.ERROR`` on a snapshot with that flag, except on the first snapshot after ``hresetn``, which may repeat one taken before the reset. ``STATUS.ERROR`` therefore keeps working after ``ERRORS`` has saturated, and an ``hresetn`` pulse never sets it from an old count.
+The compute side returns ``ERRORS``, ``DISCARDS`` and its configuration-valid flag to ``hclk`` by a toggle handshake. It takes a snapshot, toggles, and holds the snapshot until the fabric side's answer comes back, then takes the next one, so the fabric's copies are refreshed continuously. Each snapshot also carries a flag that is set when a protocol error has occurred since the previous snapshot, and the fabric side sets ``STATUS.ERROR`` on every snapshot with that flag. ``STATUS.ERROR`` therefore keeps working after ``ERRORS`` has saturated.
+
+The toggle and the snapshot are reset with the fabric side, through a ``ddn_reset_sync`` of their own on ``clk``, and not by ``rst_n``. The handshake keeps running through ``rst_n``, so the copies follow the compute side's counters and flags into their reset, and ``rst_n`` never changes a snapshot that the fabric side may be loading. After ``hresetn`` the first snapshot is taken once the toggle leaves its reset, so it never repeats one taken before the reset. The flags of errors, discards and refusals not yet reported are reset by ``rst_n`` alone, and an error that occurs while ``hresetn`` is low is reported in that first snapshot.
 
 Resets
 ======
@@ -479,15 +481,15 @@ Resets
    * - ``rst_n``
      - active low, asserted asynchronously, released through ``ddn_reset_sync`` (two flops, bypassed when ``test_mode`` = 1)
      - 4 ``clk`` cycles
-     - the compute domain: feeder (SYNC, pipeline empty, row flags, slot counters, counters), both skid buffers, collector, the compute side of the configuration crossing (configuration-valid flag, ``ack``, staged set, shadows, status snapshot and toggle) and the four tiles. SRAM contents are not cleared, since the masks make them irrelevant.
+     - the compute domain: feeder (SYNC, pipeline empty, row flags, slot counters, counters), both skid buffers, collector, the compute side of the configuration crossing (configuration-valid flag, ``ack``, staged set, shadows, and the flags of errors, discards and refusals not yet reported) and the four tiles. SRAM contents are not cleared, since the masks make them irrelevant.
    * - ``hresetn``
      - active low, used directly as the asynchronous reset of the fabric side, released synchronously to ``hclk`` by the system and timed as recovery and removal
      - 8 ``hclk`` cycles, with ``clk`` running
-     - registers to their defaults, address phase, ``req``, remembered commit, need-copy synchronizer, status copies and answer toggle. The transfer copy and the acknowledge synchronizer keep their state.
+     - registers to their defaults, address phase, ``req``, remembered commit, need-copy synchronizer, status copies and answer toggle, and through a ``ddn_reset_sync`` on ``clk`` the status snapshot and toggle. The transfer copy and the acknowledge synchronizer keep their state.
 
 Each reset clears its own domain alone, and the handshakes recover from either reset in any cycle of a transfer.
 
-The minimum of ``rst_n`` lets both stages of the reset synchronizer be clocked low before release, with two cycles of margin. The minimum of ``hresetn`` outlasts the round trip of a request that was open when it was asserted. The compute side's synchronized ``req`` falls within three ``clk`` cycles and its ``ack`` within one more, and the fabric side sees that within three ``hclk`` cycles. The compute side can therefore no longer be sampling the transfer copy when the fabric side reloads it after release.
+The minimum of ``rst_n`` lets both stages of the reset synchronizer be clocked low before release, with two cycles of margin. The minimum of ``hresetn`` outlasts the round trip of a request that was open when it was asserted. The compute side's synchronized ``req`` falls within three ``clk`` cycles and its ``ack`` within one more, and the fabric side sees that within three ``hclk`` cycles. The compute side can therefore no longer be sampling the transfer copy when the fabric side reloads it after release, and the copy is not loaded before then.
 
 The synchronizer's output rises at the second ``clk`` edge after ``rst_n`` rises, so every compute register is held in reset through that edge and can first leave its reset value at the third. The first change at a port is the rise of ``s_axis_tready``, which takes four more edges: ``req`` passes its synchronizer at the third and fourth, the set is staged at the fifth and the shadows load at the sixth. ``s_axis_tready`` is therefore low at the first six edges after ``rst_n`` rises, and high at the seventh when ``req`` is already high at the release. With no transfer open, the fabric side raises ``req`` at the fourth ``hclk`` edge after ``rst_n`` falls, which an ``rst_n`` of eight ``clk`` cycles outlasts. The rule at the ports is given in the Ophicleide-DDN interface specification, Resets at the ports.
 
@@ -520,7 +522,7 @@ Hold uncertainty is 50 ps on both clocks. Setup is timed at the slow corner (1.0
 
 Crossings between ``clk`` and ``hclk`` end in a two-flop synchronizer, or carry data that a handshake holds stable for several periods of the receiving clock. They are bounded by one compute period and have no hold check.
 
-The design has full scan with mux-D flops (sg13g2_sdfrbpq_1). Chains never mix clocks and hold at most about 800 flops each. The tile has six chains, and the top has 32 chain ports, which are the four tiles' 24 chains, 7 chains of the top's ``clk`` flops and 1 chain of its ``hclk`` flops. ``test_mode`` opens every clock gate through its test enable and bypasses the reset synchronizer. Scan outputs are gated by ``scan_en``, so they are constant in ``func``.
+The design has full scan with mux-D flops (sg13g2_sdfrbpq_1). Chains never mix clocks and hold at most about 800 flops each. The tile has six chains, and the top has 32 chain ports, which are the four tiles' 24 chains, 7 chains of the top's ``clk`` flops and 1 chain of its ``hclk`` flops. ``test_mode`` opens every clock gate through its test enable and bypasses the reset synchronizers. Scan outputs are gated by ``scan_en``, so they are constant in ``func``.
 
 Clock gates (sg13g2_slgcp_1) hold each pipeline stage group of a tile, the feeder's datapath and each SRAM's read register when no step or front needs them. Their enables are timed as clock gating checks.
 
@@ -1440,7 +1442,8 @@ Function and schedule
 
 The schedule constants stay (L = 3, w = 20, a = 8, D = 90, ``TILE_LATENCY`` = 18), and so do the model, the
 testbench and the cases. At placement every path class of the tile had slack at 6.666 ns, the median's
-product sum included (runs/24), so no logic is moved between stages and release 1.6 carries no RTL patch.
+product sum included (runs/24), so no logic is moved between stages and release 1.6 carries no RTL patch of
+its own. Its sources take the mends of the delivered tops (see Mends of the delivered tops).
 
 Tile boundary at 6.666 ns
 -------------------------
@@ -1488,9 +1491,10 @@ corner, so the 1.6 tile's flops may widen the top's window by at most 0.11 ns in
 check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at each corner (0.163, 0.115 and
 0.080 ns at slow, typical and fast for release 1.3).
 
-The tree builder takes each SRAM's clock connection as one sink. It drove the connections of the two notch
-SRAMs through ``buf_1`` leaves with long wires, and the read registers behind their read clock gates came
-last. Such a feed is resized on the routed database where it sets the window (see Layout).
+The tree builder takes each SRAM's clock connection as one sink, and the read registers behind the SRAMs' read
+clock gates come last. A connection fed through a ``buf_1`` leaf over a long wire can set the window, as two
+did in the first 1.6 top, whose feeds were resized on the routed database. The top of the mended sources
+meets the window without that (see Mends of the delivered tops).
 
 Layout
 ------
@@ -1499,7 +1503,7 @@ The tile is laid out from synthesis on release 1.0's outline of 716.64 x 676.62 
 (``flow/fast/tile.mk``), at 58.0% utilization of its synthesized cells. Release 1.3's spare clusters are placed
 with the legal placement, before the clock tree, at sites for a reach of 85 um, 15 um short of the limit.
 
-The top is laid out as release 1.5's top on the 1.6 tile's views, with four changes.
+The top is laid out as release 1.5's top on the 1.6 tile's views, with three changes.
 
 .. list-table::
    :header-rows: 1
@@ -1517,10 +1521,6 @@ The top is laid out as release 1.5's top on the 1.6 tile's views, with four chan
        global routing
      - every channel's read and write data turn along the column there, and the route overflowed beside the
        west column near y = 1,300 um
-   * - the two clock buffers that feed the clock connections of strip 3's notch SRAMs in depth slots 3 and
-       4 resized from ``buf_1`` to ``buf_4`` on the routed database (``flow/fast/clock_eco.txt``)
-     - the read registers behind those SRAMs' read clock gates were the top's latest, and took its window
-       to 0.805 ns at the slow corner; with the resized feeds it is 0.648 ns
 
 Clusters of the 1.5 placer that have a cell in a band are built again at their sites in the runs outside the
 bands. The read fences of the notch wrappers stand in front of their SRAMs' pin edges and keep their spares.
@@ -1532,6 +1532,59 @@ Dynamic power scales with the clock: sign-off gives 202.78 mW on the workload, a
 release 1.5 at 7.5 ns, and 366.97 mW in a memory test. The worst static drop lies at a tile's supply node,
 whose power sign-off takes from the tile's own run, so it is 0.383% on the workload and in the test alike;
 the SRAMs' pins see at most 0.51 mV on the workload and 1.64 mV in the test (runs/26).
+
+Mends of the delivered tops
+===========================
+
+Both delivered tops, the 133 MHz grade of release 1.5 and the 150 MHz grade of release 1.6, are built from
+release 1.5's sources with the patch ``eco/crossing``, which mends four faults of the top's own units. Ports,
+registers, the tile and its views, and every target are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - unit
+     - fault
+     - mend
+   * - ``ddn_config_sync``, transfer copy
+     - ``hresetn`` during a transfer reloaded the copy from the registers' reset values while the compute side
+       could still sample it on the request that the reset had cut, so the defaults, or a mix, were staged
+       and applied before the release
+     - the copy loads only when ``fabric_running`` is set, a register that ``hresetn`` clears and the first
+       edge after the release sets
+   * - ``ddn_config_sync``, status handshake
+     - ``rst_n`` held the toggle and the snapshot at 0, so the copies kept their old values until the release
+       whenever the answer toggle was also 0, and it cleared a snapshot that the fabric side could be loading
+     - the toggle and the snapshot take ``status_rst_n``, ``hresetn`` through ``status_reset`` on ``clk``, and
+       keep running through ``rst_n`` (see Configuration, Status)
+   * - ``ddn_feeder``, error count
+     - a pixel with ``tuser`` and ``tlast`` outside a frame counted an error only after a clean frame end
+     - it counts one wherever it arrives
+   * - ``ddn_config_sync``, refusal
+     - the refusal passed a register before ``ddn_regs`` and set ``REFUSED`` one ``hclk`` cycle after the
+       answer had ended the hiding of the earlier result
+     - the refusal reaches ``REFUSED`` at the edge at which its answer loads
+
+The mends add four flops: ``fabric_running`` on ``hclk``, and the two stages of ``status_reset`` and
+``status_running`` on ``clk``, which holds off the first snapshot until the edge after the reset's release.
+The snapshot's 68 bits and the toggle move from the compute reset to ``status_rst_n``. ``hresetn`` reaches
+``clk`` only through ``status_reset``, whose output is timed as the compute reset's is, and ``test_mode``
+bypasses it in shift as it does the compute reset's synchronizer. The reference model counts the pixel with
+``tuser`` and ``tlast`` as the marker table does, and of all cases only ``double_markers`` changes, to 3 errors.
+
+Layout of the mended tops
+-------------------------
+
+The 1.5 top is laid out from synthesis as before, with the 1.6 top's spare clusters off the SRAMs' pin edges
+and its staging buffers off the columns' inner edges (``flow/crossing/mbist.mk``). The global route leaves
+16 router cells one track over, 11 on Metal2 and 5 on Metal3, most where strip 0's channel between candidate
+slot 3 and depth slot 0 meets the column gap, against the plan's two. Release 1.5's settings alone left 15.
+The detailed route finishes them with no violation (runs/27).
+
+The 1.6 top is laid out as release 1.6's top, without the clock resize on the routed database. The mended
+netlist's tree meets the clock window at every corner (0.681 ns at slow), and the global route leaves one
+router cell over.
 
 Cells and throughput
 ====================
