@@ -59,19 +59,19 @@ ddn_top_150,bench_frame_cycles,49152
 ddn_top_150,bench_mbist_cycles,1670
 ddn_top_150,bench_mbist_test_from_ns,310382
 ddn_top_150,bench_mbist_test_to_ns,321514
-ddn_top_150,cell_area_um2,770149
+ddn_top_150,cell_area_um2,777342
 ddn_top_150,core_area_um2,8.03328e+06
 ddn_top_150,die_area_um2,8.1562e+06
-ddn_top_150,excepted_endpoints,2702
+ddn_top_150,excepted_endpoints,2712
 ddn_top_150,exceptions,7
-ddn_top_150,hold_slack_ns,0.037085
+ddn_top_150,hold_slack_ns,0.066241
 ddn_top_150,max_delays_ns,46.666
 ddn_top_150,period_ns,6.666
-ddn_top_150,power_mw,202.777
-ddn_top_150,setup_slack_ns,0.200473
-ddn_top_150,synth_cells,20630
-ddn_top_150,timed_endpoints,44641
-ddn_top_150,wire_length_um,6.67988e+06
+ddn_top_150,power_mw,203.583
+ddn_top_150,setup_slack_ns,0.622577
+ddn_top_150,synth_cells,20257
+ddn_top_150,timed_endpoints,44647
+ddn_top_150,wire_length_um,6.81288e+06
 ddn_top_eco,bench_frame_cycles,49152
 ddn_top_eco,cell_area_um2,607497
 ddn_top_eco,core_area_um2,8.03328e+06
