@@ -179,13 +179,33 @@ $(MBIST_LAYOUT)/5_route.odb $(MBIST_LAYOUT)/5_route.def &: $(MBIST_LAYOUT)/route
 	$(call mbist_save,5_route,5_route.sdc)
 	grep -h 'Total number of violations\|ANT-\|violated' $(MBIST_LOGS)/5_2_route.log | tail -n 4
 
+# The clock ECO on the routed database: the clock buffers of flow/crossing/clock_eco.txt are resized in
+# place, legalised among the locked cells, and their nets alone routed again (runs/27).
+MBIST_CLOCK_ECO := flow/crossing/clock_eco.txt
+
+$(MBIST_LAYOUT)/clock_eco.sha1: $(MBIST_LAYOUT)/5_route.odb FORCE
+	$(call stamp,$(MBIST_LAYOUT)/5_route.def $(MBIST_LAYOUT)/5_route.sdc $(MBIST_CLOCK_ECO) flow/fast/clock_eco.tcl \
+	  flow/eco/common.tcl $(MBIST_STAGE_FILES) $(MBIST_FLOW_SDC) $(MBIST_TILE_LIB) $(MBIST_TILE_FAST_LIB),$(TOOL_VERSIONS))
+
+$(MBIST_LAYOUT)/5_4_clock.odb $(MBIST_LAYOUT)/5_4_clock.def &: $(MBIST_LAYOUT)/clock_eco.sha1
+	ODB_FILE=$(MBIST_LAYOUT)/5_route.odb SLOW_LIB_FILES="$(MBIST_LIBS)" FAST_LIB_FILES="$(MBIST_FAST_LIBS)" \
+	  SDC_FILE=$(MBIST_FLOW_SDC) DDN_MODE=func ECO_CHANGES=$(MBIST_CLOCK_ECO) \
+	  DRC_REPORT=$(MBIST_LAYOUT)/5_4_clock_drc.rpt FILLER_REPORT=$(MBIST_LAYOUT)/5_4_clock_fill.txt ODB_OUT=$(MBIST_LAYOUT)/5_4_clock.odb \
+	  $(LAYPNR_RUN) flow/fast/clock_eco.tcl > $(MBIST_LAYOUT)/5_4_clock.log 2>&1
+	grep -h '^clock eco:\|^fill:\|Number of violations\|ANT-000[12]' $(MBIST_LAYOUT)/5_4_clock.log | tail -n 9
+	test "$$(grep 'Number of violations' $(MBIST_LAYOUT)/5_4_clock.log | tail -n 1 | awk '{print $$NF}')" = 0.
+	ODB_FILE=$(MBIST_LAYOUT)/5_4_clock.odb DEF_FILE=$(MBIST_LAYOUT)/5_4_clock.def VERILOG_FILE=$(MBIST_LAYOUT)/5_4_clock.v \
+	  $(LAYPNR_RUN) flow/top/save.tcl > $(MBIST_LAYOUT)/orfs/save_5_4_clock.log
+
 # final database with extracted parasitics, and its GDS with the SRAMs' and tiles' layouts and the L outline
-$(MBIST_LAYOUT)/final.sha1: $(MBIST_LAYOUT)/5_route.odb FORCE
-	$(call stamp,$(MBIST_LAYOUT)/5_route.def $(MBIST_LAYOUT)/5_route.sdc $(MBIST_STAGE_FILES) $(MBIST_TILE_GDS) \
+$(MBIST_LAYOUT)/final.sha1: $(MBIST_LAYOUT)/5_4_clock.odb FORCE
+	$(call stamp,$(MBIST_LAYOUT)/5_4_clock.def $(MBIST_LAYOUT)/5_route.sdc $(MBIST_STAGE_FILES) $(MBIST_TILE_GDS) \
 	  flow/top/outline_gds.py,$(TOOL_VERSIONS))
 
 $(MBIST_LAYOUT)/6_final.odb $(MBIST_LAYOUT)/6_final.def $(MBIST_LAYOUT)/ddn_top.gds &: $(MBIST_LAYOUT)/final.sha1
-	$(call mbist_restore,5_route,5_route.sdc)
+	mkdir -p $(MBIST_RESULTS)
+	cp $(MBIST_LAYOUT)/5_4_clock.odb $(MBIST_RESULTS)/5_route.odb
+	cp $(MBIST_LAYOUT)/5_route.sdc $(MBIST_RESULTS)/5_route.sdc
 	$(MBIST_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(MBIST_ORFS) do-gds
 	$(call mbist_save,6_final,6_final.sdc)
@@ -201,11 +221,12 @@ $(MBIST_LAYOUT)/%_mbist.png: $(MBIST_LAYOUT)/%.def flow/mbist/image.tcl flow/mbi
 	grep '^image:' $(basename $@).log
 	test -s $@
 
-.PHONY: mbist-floorplan mbist-place mbist-cts mbist-grt mbist-route mbist-final mbist-picture
+.PHONY: mbist-floorplan mbist-place mbist-cts mbist-grt mbist-route mbist-clock-eco mbist-final mbist-picture
 mbist-floorplan: $(MBIST_LAYOUT)/2_floorplan.odb
 mbist-place: $(MBIST_LAYOUT)/3_place.odb $(MBIST_LAYOUT)/3_place.spares.txt
 mbist-cts: $(MBIST_LAYOUT)/4_cts.odb
 mbist-grt: $(MBIST_LAYOUT)/5_1_grt.odb
 mbist-route: $(MBIST_LAYOUT)/5_route.odb
+mbist-clock-eco: $(MBIST_LAYOUT)/5_4_clock.odb
 mbist-final: $(MBIST_LAYOUT)/6_final.odb $(MBIST_LAYOUT)/ddn_top.gds $(MBIST_LAYOUT)/6_final.spares.txt
 mbist-picture: $(MBIST_LAYOUT)/3_place_mbist.png $(MBIST_LAYOUT)/6_final_mbist.png
