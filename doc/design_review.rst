@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, N1 to N4 those of the review of release 1.4's result, V1 to V5 those of the review of the plan for release 1.6, a 150 MHz speed grade of release 1.5, and P1 to P3 those of the review of release 1.5's result. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, N1 to N4 those of the review of release 1.4's result, V1 to V5 those of the review of the plan for release 1.6, a 150 MHz speed grade of release 1.5, P1 to P3 those of the review of release 1.5's result, C1 to C4 those of a review of the delivered tops' configuration crossing, feeder and register block, whose fixes the patch ``eco/crossing`` carries, and C5 and C6 those of the review of the plan of those fixes. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -333,13 +333,13 @@ The testbench runs named below are those of the top-level testbench. Checks name
    * - V3
      - The tile's own 0.6 ns skew limit would let it clock its exchange outputs 0.3 ns early and take the top's window, which counts the tiles' flops, to about 0.99 ns.
      - medium
-     - The tile's clock check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at every corner, and the top's check counts the tiles' flops against 0.8 ns. The top's window came to 0.805 ns at slow, set by the read registers of the two notch SRAMs of strip 3, whose clock connections hung on ``buf_1`` feeds; an ECO on the routed top resizes both feeds to ``buf_4``, and the window is 0.648 ns.
-     - ``fast-clock-check`` (runs/25, runs/26)
+     - The tile's clock check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at every corner, and the top's check counts the tiles' flops against 0.8 ns. The first 1.6 top's window came to 0.805 ns at slow, set by the read registers of the two notch SRAMs of strip 3, whose clock connections hung on ``buf_1`` feeds, and an ECO on the routed top resized both feeds to ``buf_4`` (0.648 ns). The top of the mended sources spans 0.681 ns at slow without it.
+     - ``fast-clock-check`` (runs/25, runs/26, runs/27)
    * - V4
      - The plan's rule of routing only from a global route without overflow was not met in release 1.5 (two cells one track over), and release 1.6 starts with less slack there.
      - medium
-     - Spares keep off the SRAMs' pin edges, and the staging trees' buffers off the columns' inner edges. Four cells stay one track over, three beside the west column's inner edge near y = 1,296 um and one in the column gap, against the two that the rule allows; detailed routing is clean. Thinning the logic at that corner sent the wires through the channel's mouth (six cells). The miss is listed as open.
-     - global route of the 1.6 top, trials A to G (runs/25)
+     - Spares keep off the SRAMs' pin edges, and the staging trees' buffers off the columns' inner edges. The first 1.6 top kept four cells one track over, and the top of the mended sources one, within the two that the rule allows. On the 1.5 top of the mended sources the same changes leave 16, most where strip 0's channel between candidate slot 3 and depth slot 0 meets the column gap, and detailed routing is clean. That miss is listed as open.
+     - global route of the 1.6 top, trials A to G (runs/25), and of both mended tops (runs/27)
    * - V5
      - The fixed tile outline leaves about 5% of cell area for repair and upsizing at 6.666 ns, and the plan only reported it.
      - medium
@@ -360,3 +360,33 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - Release 1.1's levels are built first, releases 1.2 to 1.5 and release 1.6 then in two makes side by side, and the ten sign-off runs four at a time, each after its tile's.
      - ``make signoff`` from a clean clone (runs/26)
+   * - C1
+     - ``hresetn`` 1 to 3 ``hclk`` cycles after the edge that loads the transfer copy with a committed set (``FRAME_ROWS`` 1), or 2 to 5 cycles into the resend after ``rst_n``: the copy reloaded from the registers' reset values at the first edge under the reset while the compute side still sampled the request that the reset had cut, so a frame started under ``hresetn`` on 192 rows, the defaults or a mix. R3's fix held only with the request open.
+     - high
+     - The copy loads only with ``fabric_running``, which ``hresetn`` clears and the first edge after the release sets.
+     - run ``reset_min`` (hresetn swept over the cycles after a COMMIT and over the resend after rst_n alone, each cut followed by a one-row frame checked beat by beat) (runs/27)
+   * - C2
+     - ``rst_n`` alone held for 30 ``hclk`` cycles with ``ERRORS`` 5, ``DISCARDS`` 7 and ``CONFIG_VALID`` set: in about one reset in four the registers kept those values until the release, since ``rst_n`` held the toggle at 0 and the fabric side loaded only on a change. ``rst_n`` also cleared a snapshot that the fabric side could be loading. B3's fix held only for ``hresetn``.
+     - medium
+     - The toggle and the snapshot are reset with the fabric side through a reset synchronizer on ``clk`` and keep running through ``rst_n``.
+     - run ``resets`` (24 resets of rst_n alone, 8 after a passing test, every register read in every ``hclk`` cycle from the 16th) (runs/27)
+   * - C3
+     - A pixel with ``tuser`` and ``tlast`` after ``rst_n``, or while void positions are output, was discarded without an error, against the marker table. The reference model counted the same way.
+     - low
+     - The feeder counts an error for such a pixel wherever it arrives, and so does the model; ``double_markers`` expects 3 errors.
+     - run ``protocol`` (both cases at its end), the model's tests (runs/27)
+   * - C4
+     - After a passing test, a ``START`` refused during a frame read 0x2 for one ``hclk`` cycle before 0xA in 15 of 24 refusals, so a poll took a passing result of a test that never ran.
+     - medium
+     - The refusal reaches ``REFUSED`` at the edge at which its answer loads.
+     - run ``registers`` (24 refusals, ``MBIST_STATUS`` read in every cycle) (runs/27)
+   * - C5
+     - The plan moved the status toggle and snapshot to the fabric reset but did not say how the answer toggle's synchronizer on ``clk`` is reset. Reset by ``rst_n``, it would stop the handshake whenever the toggle was 1 at the assertion and let a snapshot be taken under the fabric side's load.
+     - high
+     - The synchronizer has no reset, as in the RTL, and the specification's Status section says so.
+     - run ``resets`` (as C2) (runs/27)
+   * - C6
+     - A snapshot taken at the ``clk`` edge at which ``rst_n`` is asserted samples counters and test results that the reset is clearing, so one update can show a mix of values from before and after the reset (``DONE`` 1 with ``FAIL`` 0 after a failing test, for one update).
+     - low
+     - None in the RTL: every source of the snapshot is reset asynchronously by ``rst_n``, and the snapshot is held for the fabric side's load, so the mix lasts one update and the next one shows the reset values within the 16 ``hclk`` cycles. The specification and the interface state it.
+     - not tested: the bench cannot aim ``rst_n`` within a setup window of the snapshot's edge

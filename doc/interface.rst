@@ -454,7 +454,7 @@ A ``START`` written while an earlier one is still unanswered joins it, and one t
 Resets
 ------
 
-``rst_n`` ends a running test at once and clears ``DONE``, ``FAIL`` and the flags on the compute side, which the next status update carries to the registers. It never starts a test. A ``START`` that has not been answered when ``rst_n`` is asserted, or that reaches the compute side while ``rst_n`` is low, is answered by the reset itself: no test and no refusal, and the registers show ``BUSY`` = 0 and ``DONE`` = 0.
+``rst_n`` ends a running test at once and clears ``DONE``, ``FAIL`` and the flags on the compute side, which the next status update carries to the registers, or the one after it when the next was taken as ``rst_n`` fell. It never starts a test. A ``START`` that has not been answered when ``rst_n`` is asserted, or that reaches the compute side while ``rst_n`` is low, is answered by the reset itself: no test and no refusal, and the registers show ``BUSY`` = 0 and ``DONE`` = 0.
 
 ``hresetn`` clears ``MBIST_STATUS`` and the flag registers until the next status update, which loads ``BUSY``, ``DONE``, ``FAIL`` and the flags again. A refusal just before ``hresetn`` is asserted can be lost from ``REFUSED``, as an error can from ``ERROR``. A refusal after the release of ``hresetn`` is never dropped. A test keeps running through ``hresetn``. A ``START`` written at least one ``hclk`` cycle before ``hresetn`` is asserted is answered exactly once, one written in the last cycle before it may or may not start a test, and one written in the cycle in which ``hresetn`` is asserted is lost.
 
@@ -528,7 +528,7 @@ Resets at the ports
      - after release
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Pixels in the input buffer and results not yet transferred are lost, also a result whose ``m_axis_tvalid`` was high. The AHB-Lite port keeps working, and ``ERRORS``, ``DISCARDS`` and ``CONFIG_VALID`` return to 0 through the status copies.
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are low. Pixels in the input buffer and results not yet transferred are lost, also a result whose ``m_axis_tvalid`` was high. The AHB-Lite port keeps working, and ``ERRORS``, ``DISCARDS`` and ``CONFIG_VALID`` return to 0 through the status copies. The status update taken as ``rst_n`` falls can show some values from before the reset and some from after, and the next one shows 0.
      - ``s_axis_tready`` is low at the first six ``clk`` edges after ``rst_n`` rises, and then until the compute side has received and applied a configuration. When ``rst_n`` alone was asserted with no configuration transfer open or waiting (``BUSY`` = 0) and held for at least eight ``clk`` cycles, ``s_axis_tready`` is high at the seventh edge. The first frame is the first one whose ``tuser`` pixel arrives after that.
    * - ``hresetn``
      - 8 ``hclk`` cycles, with ``clk`` running

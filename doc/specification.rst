@@ -465,7 +465,7 @@ Status
 
 The compute side returns ``ERRORS``, ``DISCARDS`` and its configuration-valid flag to ``hclk`` by a toggle handshake. It takes a snapshot, toggles, and holds the snapshot until the fabric side's answer comes back, then takes the next one, so the fabric's copies are refreshed continuously. Each snapshot also carries a flag that is set when a protocol error has occurred since the previous snapshot, and the fabric side sets ``STATUS.ERROR`` on every snapshot with that flag. ``STATUS.ERROR`` therefore keeps working after ``ERRORS`` has saturated.
 
-The toggle and the snapshot are reset with the fabric side, through a ``ddn_reset_sync`` of their own on ``clk``, and not by ``rst_n``. The handshake keeps running through ``rst_n``, so the copies follow the compute side's counters and flags into their reset, and ``rst_n`` never changes a snapshot that the fabric side may be loading. After ``hresetn`` the first snapshot is taken once the toggle leaves its reset, so it never repeats one taken before the reset. The flags of errors, discards and refusals not yet reported are reset by ``rst_n`` alone, and an error that occurs while ``hresetn`` is low is reported in that first snapshot.
+The toggle and the snapshot are reset with the fabric side, through a ``ddn_reset_sync`` of their own on ``clk``, and not by ``rst_n``. The synchronizer of the answer toggle on ``clk`` has no reset. The handshake keeps running through ``rst_n``, so the copies follow the compute side's counters and flags into their reset, and ``rst_n`` never changes a snapshot that the fabric side may be loading. A snapshot taken at the ``clk`` edge at which ``rst_n`` is asserted samples values that the reset is clearing, so it can hold some of them from before the reset and some from after; the next snapshot holds the reset values, within the bound of the status copies. After ``hresetn`` the first snapshot is taken once the toggle leaves its reset, so it never repeats one taken before the reset. The flags of errors, discards and refusals not yet reported are reset by ``rst_n`` alone, and an error that occurs while ``hresetn`` is low is reported in that first snapshot.
 
 Resets
 ======
@@ -1581,6 +1581,11 @@ and its staging buffers off the columns' inner edges (``flow/crossing/mbist.mk``
 16 router cells one track over, 11 on Metal2 and 5 on Metal3, most where strip 0's channel between candidate
 slot 3 and depth slot 0 meets the column gap, against the plan's two. Release 1.5's settings alone left 15.
 The detailed route finishes them with no violation (runs/27).
+
+The read registers behind the read clock gate of strip 0's candidate slot 3 came last in the 1.5 top's tree
+and took its clock window to 0.820 ns at slow. The buffer that feeds that SRAM's clock connection drove 0.19
+pF as ``buf_4`` and is resized to ``buf_8`` on the routed database (``flow/crossing/clock_eco.txt``), which
+brings the window to 0.671 ns.
 
 The 1.6 top is laid out as release 1.6's top, without the clock resize on the routed database. The mended
 netlist's tree meets the clock window at every corner (0.681 ns at slow), and the global route leaves one
