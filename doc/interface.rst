@@ -346,7 +346,7 @@ All registers are reset by ``hresetn``, and the reset values are those read in t
    * - [3] ``DISCARD``
      - sticky discard, from release 1.4. It is set by every input pixel that the compute side discards, that is every pixel that ``DISCARDS`` counts, also after ``DISCARDS`` has saturated, and that it reports. It is cleared by writing 1 to it. A set and a clear at the same edge leave it set. Releases 1.0 to 1.3 read 0 here.
 
-A returned value reaches the registers at most 16 ``hclk`` cycles after it changes in the compute domain, with both clocks at their nominal rates. ``ERROR`` and ``DISCARD``, and so ``irq``, follow one cycle later: each is set at most 17 ``hclk`` cycles after the error or the discard that sets it. A pixel's error or discard occurs when the feeder judges it, which is at the head of the input buffer while the block looks for a frame start or outputs void positions, and at the step that takes it in a frame.
+A returned value reaches the registers at most 16 ``hclk`` cycles after it changes in the compute domain, with both clocks at their nominal rates. ``ERROR`` and ``DISCARD``, and so ``irq``, follow one cycle later: each is set at most 17 ``hclk`` cycles after the error or the discard that sets it, outside resets. An error or a discard that no status update has taken when ``rst_n`` falls is lost from ``ERROR`` and ``DISCARD``, and one around ``hresetn`` is reported as Interrupt states. A pixel's error or discard occurs when the feeder judges it, which is at the head of the input buffer while the block looks for a frame start or outputs void positions, and at the step that takes it in a frame.
 
 .. list-table:: ``CTRL``
    :header-rows: 1
@@ -377,7 +377,7 @@ Interrupt
 
 ``irq`` is (``STATUS.ERROR`` and ``CTRL.IRQ_EN``) or (``STATUS.DISCARD`` and ``CTRL.DISCARD_IRQ_EN``), a level. It falls at the edge that ends the data phase of the write that clears the last of its terms, the status bit or its enable. Releases 1.0 to 1.3 have only the first term.
 
-``ERROR`` is set by an error flag carried in each status update, not by a change of ``ERRORS``, so it is set again after ``ERRORS`` has saturated at 255. ``DISCARD`` is set in the same way by a discard flag, not by a change of ``DISCARDS``, so it is set again after ``DISCARDS`` has saturated at 65535. An error or a discard that occurs while ``hresetn`` is low, or just before, can be lost from ``ERROR`` or ``DISCARD``, while ``ERRORS`` or ``DISCARDS`` still counts it.
+``ERROR`` is set by an error flag carried in each status update, not by a change of ``ERRORS``, so it is set again after ``ERRORS`` has saturated at 255. ``DISCARD`` is set in the same way by a discard flag, not by a change of ``DISCARDS``, so it is set again after ``DISCARDS`` has saturated at 65535. An error or a discard while ``hresetn`` is low sets ``ERROR`` or ``DISCARD`` with the first status update after the release. One just before the assertion, held in an update that the reset cuts, is lost from ``ERROR`` or ``DISCARD``, while ``ERRORS`` or ``DISCARDS`` still counts it.
 
 Compatibility of release 1.4. Software of release 1.3 that writes 0 to ``CTRL[1]``, as this map asks of bits that no field occupies, sees the same ``irq`` and the same registers, except that ``STATUS[3]`` now reads ``DISCARD``. Software that wrote 1 there, a driver that writes ``CTRL`` = 0xFFFFFFFF for instance, now enables the discard interrupt: the first discard after ``rst_n`` raises ``irq``, and a handler that clears only ``ERROR`` leaves it high.
 
@@ -454,9 +454,9 @@ A ``START`` written while an earlier one is still unanswered joins it, and one t
 Resets
 ------
 
-``rst_n`` ends a running test at once and clears ``DONE``, ``FAIL`` and the flags on the compute side, which the next status update carries to the registers, or the one after it when the next was taken as ``rst_n`` fell. It never starts a test. A ``START`` that has not been answered when ``rst_n`` is asserted, or that reaches the compute side while ``rst_n`` is low, is answered by the reset itself: no test and no refusal, and the registers show ``BUSY`` = 0 and ``DONE`` = 0.
+``rst_n`` ends a running test at once and clears ``DONE``, ``FAIL`` and the flags on the compute side, which the next status update carries to the registers, or the one after it when the next was taken as ``rst_n`` fell. It never starts a test. A ``START`` that has not been answered when ``rst_n`` is asserted, or that reaches the compute side while ``rst_n`` is low, is answered by the reset itself: no test and no refusal, and the registers show ``BUSY`` = 0 and ``DONE`` = 0. A refusal that a status update already holds when ``rst_n`` is asserted still sets ``REFUSED``.
 
-``hresetn`` clears ``MBIST_STATUS`` and the flag registers until the next status update, which loads ``BUSY``, ``DONE``, ``FAIL`` and the flags again. A refusal just before ``hresetn`` is asserted can be lost from ``REFUSED``, as an error can from ``ERROR``. A refusal after the release of ``hresetn`` is never dropped. A test keeps running through ``hresetn``. A ``START`` written at least one ``hclk`` cycle before ``hresetn`` is asserted is answered exactly once, one written in the last cycle before it may or may not start a test, and one written in the cycle in which ``hresetn`` is asserted is lost.
+``hresetn`` clears ``MBIST_STATUS`` and the flag registers until the next status update, which loads ``BUSY``, ``DONE``, ``FAIL`` and the flags again. A refusal while ``hresetn`` is low sets ``REFUSED`` with the first status update after the release, and one just before the assertion, held in an update that the reset cuts, is lost. A refusal after the release of ``hresetn`` is never dropped. A test keeps running through ``hresetn``. A ``START`` written at least one ``hclk`` cycle before ``hresetn`` is asserted is answered exactly once, one written in the last cycle before it may or may not start a test, and one written in the cycle in which ``hresetn`` is asserted is lost.
 
 Input stream
 ============
@@ -475,11 +475,11 @@ After ``rst_n``, after a frame, and after any mismatch, the block looks for a pi
      - ``ERRORS``
      - ``DISCARDS``
      - outcome
-   * - pixel without ``tuser`` while the block looks for a frame start, except the first one after a clean frame end
+   * - pixel without ``tuser`` while the block looks for a frame start, except the pixel right after a clean frame end
      -
      - + 1
      - no output
-   * - first pixel without ``tuser`` after a clean frame end (a frame too long, or a missing ``tuser``)
+   * - the pixel right after a clean frame end, without ``tuser`` (a frame too long, or a missing ``tuser``)
      - + 1
      - + 1
      - no output, the pixels that follow are discarded until a ``tuser``
@@ -532,8 +532,8 @@ Resets at the ports
      - ``s_axis_tready`` is low at the first six ``clk`` edges after ``rst_n`` rises, and then until the compute side has received and applied a configuration. When ``rst_n`` alone was asserted with no configuration transfer open or waiting (``BUSY`` = 0) and held for at least eight ``clk`` cycles, ``s_axis_tready`` is high at the seventh edge. The first frame is the first one whose ``tuser`` pixel arrives after that.
    * - ``hresetn``
      - 8 ``hclk`` cycles, with ``clk`` running
-     - every AHB-Lite transfer is ignored, writes are lost, ``hrdata`` is 0, ``hreadyout`` is 1 and ``irq`` is 0. The registers hold their defaults. The streams go on with the applied set.
-     - a transfer in the first cycle after release is accepted. ``BUSY`` reads 1 until the defaults have been sent, and the defaults then take effect at the next frame start.
+     - every AHB-Lite transfer is ignored, writes are lost, ``hrdata`` is 0, ``hreadyout`` is 1 and ``irq`` is 0. The registers hold their defaults. The streams go on with the applied set, or with the set of a transfer that the assertion cut once the compute side has staged it, which takes effect as any staged set does.
+     - a transfer in the first cycle after release is accepted. ``BUSY`` reads 1 until the defaults have been sent, and the defaults then take effect at the next frame start. ``ERRORS``, ``DISCARDS``, ``CONFIG_VALID`` and the memory test registers read 0 until the first status update, within 7 ``hclk`` cycles of the release.
    * - both
      - each its own
      - as for each alone

@@ -1557,7 +1557,8 @@ registers, the tile and its views, and every target are unchanged.
      - ``rst_n`` held the toggle and the snapshot at 0, so the copies kept their old values until the release
        whenever the answer toggle was also 0, and it cleared a snapshot that the fabric side could be loading
      - the toggle and the snapshot take ``status_rst_n``, ``hresetn`` through ``status_reset`` on ``clk``, and
-       keep running through ``rst_n`` (see Configuration, Status)
+       keep running through ``rst_n``, and the first update after ``hresetn`` drops nothing (see Configuration,
+       Status)
    * - ``ddn_feeder``, error count
      - a pixel with ``tuser`` and ``tlast`` outside a frame counted an error only after a clean frame end
      - it counts one wherever it arrives
