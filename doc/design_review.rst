@@ -2,7 +2,7 @@
 Ophicleide-DDN design review
 ===============================
 
-The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, N1 to N4 those of the review of release 1.4's result, V1 to V5 those of the review of the plan for release 1.6, a 150 MHz speed grade of release 1.5, P1 to P3 those of the review of release 1.5's result, C1 to C4 those of a review of the delivered tops' configuration crossing, feeder and register block, whose fixes the patch ``eco/crossing`` carries, and C5 and C6 those of the review of the plan of those fixes. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
+The plan was reviewed against the Ophicleide-DDN block implementation specification before design work began, by working concrete cases through it and recomputing its budgets. Findings R1 to R12 are those of that review, S1 to S5 those of the second review, which covered the refinements made to the plan before the RTL was written, F1 to F7 those of a review of the signed-off design and its hand-off views, G1 to G5 those of a review of release 1.0's layout, which led to release 1.1, T1 to T5 those of the review of the plan for release 1.1's smaller outline, E1 to E5 those of the review of the plan for release 1.2, the minimum-range gate made as an ECO on release 1.1's routed top, H2 one of the review of release 1.1, K1 one of the review of release 1.2's result, J1 to J5 those of the review of the plan for release 1.3, spare cells added to both levels' routed layouts, M1 to M5 those of the review of the plan for release 1.4, a discard interrupt made in the metal layers from the 1.3 top's spare cells, B1 to B5 those of the review of the plan for release 1.5, a memory test on a new layout of the top, N1 to N4 those of the review of release 1.4's result, V1 to V5 those of the review of the plan for release 1.6, a 150 MHz speed grade of release 1.5, P1 to P3 those of the review of release 1.5's result, C1 to C4 those of a review of the delivered tops' configuration crossing, feeder and register block, whose fixes the patch ``eco/crossing`` carries, and C5 to C7 those of the reviews of the plan of those fixes. Every fix is part of the Ophicleide-DDN specification and the Ophicleide-DDN interface specification.
 
 The testbench runs named below are those of the top-level testbench. Checks named without a run are sign-off or flow checks.
 
@@ -390,3 +390,8 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - low
      - None in the RTL: every source of the snapshot is reset asynchronously by ``rst_n``, and the snapshot is held for the fabric side's load, so the mix lasts one update and the next one shows the reset values within the 16 ``hclk`` cycles. The specification and the interface state it.
      - not tested: the bench cannot aim ``rst_n`` within a setup window of the snapshot's edge
+   * - C7
+     - After the mends six statements of the interface were false or left open: errors, discards and refusals while ``hresetn`` is low, the 17-cycle bound through a reset, a refusal held in an update when ``rst_n`` falls, a cut transfer's set under ``hresetn``, the copies in the cycles after ``hresetn``, and which pixel the marker table's row after a clean frame end means.
+     - low
+     - Each is stated in the interface (Registers, Interrupt, Memory test, Resets at the ports, Input stream).
+     - read against the RTL; the copies' 7 ``hclk`` cycles after ``hresetn`` and the cut transfer's set are not aimed at by a run
