@@ -88,21 +88,21 @@ ddn_top_eco,timed_endpoints,31953
 ddn_top_eco,wire_length_um,5.59385e+06
 ddn_top_mbist,bench_frame_cycles,49152
 ddn_top_mbist,bench_mbist_cycles,1670
-ddn_top_mbist,bench_mbist_test_from_ns,349147
-ddn_top_mbist,bench_mbist_test_to_ns,361672
-ddn_top_mbist,cell_area_um2,750808
+ddn_top_mbist,bench_mbist_test_from_ns,349424
+ddn_top_mbist,bench_mbist_test_to_ns,361949
+ddn_top_mbist,cell_area_um2,760709
 ddn_top_mbist,core_area_um2,8.03328e+06
 ddn_top_mbist,die_area_um2,8.1562e+06
-ddn_top_mbist,excepted_endpoints,2654
+ddn_top_mbist,excepted_endpoints,2664
 ddn_top_mbist,exceptions,7
-ddn_top_mbist,hold_slack_ns,0.045213
+ddn_top_mbist,hold_slack_ns,0.043105
 ddn_top_mbist,max_delays_ns,47.5
 ddn_top_mbist,period_ns,7.5
-ddn_top_mbist,power_mw,183.742
-ddn_top_mbist,setup_slack_ns,0.674303
-ddn_top_mbist,synth_cells,20154
-ddn_top_mbist,timed_endpoints,44497
-ddn_top_mbist,wire_length_um,6.66037e+06
+ddn_top_mbist,power_mw,183.236
+ddn_top_mbist,setup_slack_ns,0.880505
+ddn_top_mbist,synth_cells,20252
+ddn_top_mbist,timed_endpoints,44503
+ddn_top_mbist,wire_length_um,6.82669e+06
 ddn_top_metal,bench_frame_cycles,49152
 ddn_top_metal,cell_area_um2,647989
 ddn_top_metal,core_area_um2,8.03328e+06
