@@ -309,6 +309,16 @@ run stands beside this table.
      - 0
      - 770,149 / 294,880
      - `26-release-1.6.rst`_
+   * - 27
+     - 1.5 and 1.6 tops
+     - crossing mends, both tops laid out anew, clock ECO on the 1.5 top, sign-off of both
+     - +0.881 / +0.623
+     - 0
+     - +0.043 / +0.066
+     - 16 / 1 cells, 1 track
+     - 0
+     - 760,709 / 777,342
+     - `27-crossing-mends.rst`_
 
 .. _01-trial-synthesis.rst: 01-trial-synthesis.rst
 .. _02-tile-outline.rst: 02-tile-outline.rst
@@ -336,3 +346,4 @@ run stands beside this table.
 .. _24-fast-trial.rst: 24-fast-trial.rst
 .. _25-fast-first-runs.rst: 25-fast-first-runs.rst
 .. _26-release-1.6.rst: 26-release-1.6.rst
+.. _27-crossing-mends.rst: 27-crossing-mends.rst
