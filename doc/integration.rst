@@ -34,9 +34,9 @@ Release 1.5 adds a memory test of the 36 SRAMs, the registers ``MBIST_CTRL``, ``
 
 An SoC test controller runs the test through the ports. It asserts ``rst_n`` for at least 4 ``clk`` cycles with ``clk`` at 7.5 ns, releases it, holds ``mbist_start`` low from before the release until at least 8 ``clk`` cycles after it, and then raises it. Right after ``rst_n`` the pipeline is empty and no frame waits, so the request is always taken. ``mbist_done`` rises at the 1,673rd or 1,674th ``clk`` edge after ``mbist_start`` rises (12.6 us), and ``mbist_fail`` is valid with it and stays until the next test or ``rst_n``. A controller that starts the test while frames run must first stop the input stream and wait for the drain, about 1,024 cycles after the last pixel of a frame. A request refused there shows only in ``MBIST_STATUS.REFUSED``, and ``mbist_done`` keeps its level, so a controller that finds ``mbist_done`` high waits for it to fall at the start of the test, and every controller bounds its wait. Software starts the test by ``MBIST_CTRL.START`` and polls ``MBIST_STATUS`` until ``BUSY`` is 0, then reads ``DONE``, ``FAIL``, ``REFUSED`` and the flags. The flags name the failing macros by strip and slot. The test leaves the SRAM contents unspecified, so the next frame starts as after ``rst_n``, without earlier rows or depths.
 
-The test accesses all 36 macros in every cycle, against about 0.7 of them on average in the workload, and the block's power rises while it runs. Sign-off's power analysis on the window of a test gives 329.97 mW for the block with its tiles, 286.72 mW of it in the SRAMs, against 183.74 mW on the workload, and a static drop of 0.354% on both (runs/22).
+The test accesses all 36 macros in every cycle, against about 0.7 of them on average in the workload, and the block's power rises while it runs. Sign-off's power analysis on the window of a test gives 329.79 mW for the block with its tiles, against 183.24 mW on the workload, and a static drop of 0.354% on both (runs/27).
 
-Release 1.5 is a new layout of the top, from synthesis, on release 1.1's outline with the same SRAM and tile places and pins, and the three test ports added on the west edge among the scan ports (Metal3). An SoC floorplan built for 1.1 takes the 1.5 top with the three added pins. The tile and its views are those of release 1.3. ``make mbist-handoff`` builds the top's views of 1.5 into ``build/handoff-mbist``, in the same files as below, with the 1.3 tile's views and a list of the top's spares. The mean clock arrivals at the port registers are 2.72, 1.72 and 1.15 ns on ``clk`` at the slow, typical and fast corner, and 0.55, 0.35 and 0.23 ns on ``hclk`` (sign-off of runs/22). The scan chains hold 760 to 764 flops on ``clk`` (chains 24 to 30) and 340 on ``hclk`` (chain 31), and the 1.5 hand-off netlist gives their order.
+Release 1.5 is a new layout of the top, from synthesis, on release 1.1's outline with the same SRAM and tile places and pins, and the three test ports added on the west edge among the scan ports (Metal3). An SoC floorplan built for 1.1 takes the 1.5 top with the three added pins. The tile and its views are those of release 1.3. ``make mbist-handoff`` builds the top's views of 1.5 into ``build/handoff-mbist``, in the same files as below, with the 1.3 tile's views and a list of the top's spares. The mean clock arrivals at the port registers of the mended top are 2.47, 1.57 and 1.07 ns on ``clk`` at the slow, typical and fast corner, and 0.44, 0.29 and 0.20 ns on ``hclk`` (sign-off of runs/27). The scan chains hold 760 to 765 flops on ``clk`` (chains 24 to 30) and 339 on ``hclk`` (chain 31), and the 1.5 hand-off netlist gives their order.
 
 Release 1.6
 ===========
@@ -71,9 +71,9 @@ top's tree is balanced to. A 150 MHz part run at 133 MHz meets every 133 MHz bud
 needs more than one period and hold does not depend on the period. The 133 MHz views do not describe a
 1.6 part.
 
-Power scales with the clock. On the workload sign-off gives 183.74 mW at 133 MHz and 202.78 mW at 150
-MHz, and in a memory test 329.97 mW and 366.97 mW, with a static drop under 0.4% in every case against the
-top's 2.0% (runs/26). The memory test takes 1,670 cycles, 11.1 us at 150 MHz.
+Power scales with the clock. On the workload sign-off gives 183.24 mW at 133 MHz and 203.58 mW at 150
+MHz, and in a memory test 329.79 mW and 367.72 mW, with a static drop under 0.4% in every case against
+the top's 2.0% (runs/27). The memory test takes 1,670 cycles, 11.1 us at 150 MHz.
 
 The 1.6 tile's slow model is pessimistic by 110.4 ps at strip 3's ``ctl_last``, beyond the specification's
 100 ps: there the top drives ``ctl_last`` and ``ctl_eol`` from one register, and flat timing leaves out the

@@ -1528,10 +1528,10 @@ bands. The read fences of the notch wrappers stand in front of their SRAMs' pin 
 Power at 6.666 ns
 -----------------
 
-Dynamic power scales with the clock: sign-off gives 202.78 mW on the workload, against 183.74 mW for
-release 1.5 at 7.5 ns, and 366.97 mW in a memory test. The worst static drop lies at a tile's supply node,
-whose power sign-off takes from the tile's own run, so it is 0.383% on the workload and in the test alike;
-the SRAMs' pins see at most 0.51 mV on the workload and 1.64 mV in the test (runs/26).
+Dynamic power scales with the clock: sign-off gives 203.58 mW on the workload for the mended top, against
+183.24 mW for the mended 1.5 top at 7.5 ns, and 367.72 mW in a memory test. The worst static drop lies at a
+tile's supply node, whose power sign-off takes from the tile's own run, so it is 0.383% on the workload and
+in the test alike; the SRAMs' pins see at most 0.46 mV on the workload and 1.64 mV in the test (runs/27).
 
 Mends of the delivered tops
 ===========================

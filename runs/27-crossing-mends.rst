@@ -147,6 +147,16 @@ Sign-off
      - 99.59% / 99.44%, 86.7% / 95.0%
      - 99.59% / 99.44%, 86.7% / 95.0%
 
+With ``--release`` both tops give SIGNOFF PASS with 31 checks and record 19 of 19, and their hand-off
+constraints read back with 0 failures against the 5 ps limit::
+
+  SIGNOFF PASS ddn_top_mbist: 31 passed; not applicable: frozen, rebuilt, faults
+  SIGNOFF PASS ddn_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+
+In a memory test sign-off's power analysis gives 329.79 mW (1.5) and 367.72 mW (1.6), with the same static
+drops as on the workload, 0.354% and 0.383%, both at a tile's lumped node. The SRAMs' pins see 0.445 and
+0.463 mV of VDD drop on the workload and 1.452 and 1.636 mV in the test (``make ir-points``).
+
 The model accuracy report of the 1.6 levels is unchanged, since the tile and the top's drive of ``ctl_last``
 are: 110.4 ps at ``strip[3].tile/ctl_last`` at slow (``flat slow: FAIL strip[3].tile/ctl_last max slack
 2.274 flat against 2.164 model``), every other path within the limit. The 1.5 top's report passes at every
@@ -155,6 +165,9 @@ corner.
 Own checks on both mended tops, each passing: clock (above), scan flush of every chain, four-state reset,
 floorplan and pins against release 1.1, spare reach, ``A_BIST_EN`` timing, the fault bench on the RTL and
 both netlists, and the strict antenna deck on the 1.6 top (0 markers).
+
+CI from a clean clone of commit 6ccf99d with an empty HOME passed its 36 steps in 1,332 s, with the 1.6
+top's coverage and mutants (441 s) on the mended sources, while a clean build of all levels ran beside it.
 
 Not done
 --------
