@@ -1492,9 +1492,8 @@ check holds its pin-to-flop window to release 1.3's window plus 0.11 ns at each 
 0.080 ns at slow, typical and fast for release 1.3).
 
 The tree builder takes each SRAM's clock connection as one sink, and the read registers behind the SRAMs' read
-clock gates come last. A connection fed through a ``buf_1`` leaf over a long wire can set the window, as two
-did in the first 1.6 top, whose feeds were resized on the routed database. The top of the mended sources
-meets the window without that (see Mends of the delivered tops).
+clock gates come last. A connection fed through a small buffer over a long wire can set the window, and such
+a feed is resized on the routed database where it does (see Mends of the delivered tops).
 
 Layout
 ------
@@ -1537,60 +1536,49 @@ Mends of the delivered tops
 ===========================
 
 Both delivered tops, the 133 MHz grade of release 1.5 and the 150 MHz grade of release 1.6, are built from
-release 1.5's sources with the patch ``eco/crossing``, which mends four faults of the top's own units. Ports,
-registers, the tile and its views, and every target are unchanged.
+release 1.5's sources with the patch ``eco/crossing``, which changes four points of the top's own units.
+Ports, registers, the tile and its views, and every target are unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 26 74
 
    * - unit
-     - fault
-     - mend
+     - behaviour
    * - ``ddn_config_sync``, transfer copy
-     - ``hresetn`` during a transfer reloaded the copy from the registers' reset values while the compute side
-       could still sample it on the request that the reset had cut, so the defaults, or a mix, were staged
-       and applied before the release
-     - the copy loads only when ``fabric_running`` is set, a register that ``hresetn`` clears and the first
-       edge after the release sets
+     - loads only when ``fabric_running`` is set, a register that ``hresetn`` clears and the first edge after
+       the release sets, so the copy never changes while the compute side can sample a request that
+       ``hresetn`` cut
    * - ``ddn_config_sync``, status handshake
-     - ``rst_n`` held the toggle and the snapshot at 0, so the copies kept their old values until the release
-       whenever the answer toggle was also 0, and it cleared a snapshot that the fabric side could be loading
      - the toggle and the snapshot take ``status_rst_n``, ``hresetn`` through ``status_reset`` on ``clk``, and
        keep running through ``rst_n``, and the first update after ``hresetn`` drops nothing (see Configuration,
        Status)
    * - ``ddn_feeder``, error count
-     - a pixel with ``tuser`` and ``tlast`` outside a frame counted an error only after a clean frame end
-     - it counts one wherever it arrives
-   * - ``ddn_config_sync``, refusal
-     - the refusal passed a register before ``ddn_regs`` and set ``REFUSED`` one ``hclk`` cycle after the
-       answer had ended the hiding of the earlier result
-     - the refusal reaches ``REFUSED`` at the edge at which its answer loads
+     - a pixel with ``tuser`` and ``tlast`` counts an error wherever it arrives
+   * - ``ddn_config_sync`` and ``ddn_regs``, refusal
+     - a refusal reaches ``REFUSED`` at the edge at which the update that answers it loads
 
-The mends add four flops: ``fabric_running`` on ``hclk``, and the two stages of ``status_reset`` and
+The patch adds four flops: ``fabric_running`` on ``hclk``, and the two stages of ``status_reset`` and
 ``status_running`` on ``clk``, which holds off the first snapshot until the edge after the reset's release.
-The snapshot's 68 bits and the toggle move from the compute reset to ``status_rst_n``. ``hresetn`` reaches
-``clk`` only through ``status_reset``, whose output is timed as the compute reset's is, and ``test_mode``
-bypasses it in shift as it does the compute reset's synchronizer. The reference model counts the pixel with
-``tuser`` and ``tlast`` as the marker table does, and of all cases only ``double_markers`` changes, to 3 errors.
+The snapshot's 68 bits and the toggle take ``status_rst_n`` in place of the compute reset. ``hresetn``
+reaches ``clk`` only through ``status_reset``, whose output is timed as the compute reset's is, and
+``test_mode`` bypasses it in shift as it does the compute reset's synchronizer. The reference model counts
+the pixel with ``tuser`` and ``tlast`` as the marker table does, and ``double_markers`` expects 3 errors.
 
 Layout of the mended tops
 -------------------------
 
-The 1.5 top is laid out from synthesis as before, with the 1.6 top's spare clusters off the SRAMs' pin edges
-and its staging buffers off the columns' inner edges (``flow/crossing/mbist.mk``). The global route leaves
-16 router cells one track over, 11 on Metal2 and 5 on Metal3, most where strip 0's channel between candidate
-slot 3 and depth slot 0 meets the column gap, against the plan's two. Release 1.5's settings alone left 15.
-The detailed route finishes them with no violation (runs/27).
+The 1.5 top is laid out from synthesis with the 1.6 top's spare clusters off the SRAMs' pin edges and its
+staging buffers off the columns' inner edges (``flow/crossing/mbist.mk``). Its global route leaves 16 router
+cells one track over, 11 on Metal2 and 5 on Metal3, most where strip 0's channel between candidate slot 3
+and depth slot 0 meets the column gap, against the plan's two, and the detailed route finishes them with no
+violation (runs/27). The buffer that feeds the clock connection of strip 0's candidate slot 3 drives 0.19 pF
+and is resized from ``buf_4`` to ``buf_8`` on the routed database (``flow/crossing/clock_eco.txt``), since
+the read registers behind that SRAM's read clock gate otherwise end the top's clock window (0.820 ns at
+slow, 0.671 ns with the resize).
 
-The read registers behind the read clock gate of strip 0's candidate slot 3 came last in the 1.5 top's tree
-and took its clock window to 0.820 ns at slow. The buffer that feeds that SRAM's clock connection drove 0.19
-pF as ``buf_4`` and is resized to ``buf_8`` on the routed database (``flow/crossing/clock_eco.txt``), which
-brings the window to 0.671 ns.
-
-The 1.6 top is laid out as release 1.6's top, without the clock resize on the routed database. The mended
-netlist's tree meets the clock window at every corner (0.681 ns at slow), and the global route leaves one
-router cell over.
+The 1.6 top is laid out as release 1.6's top. Its tree meets the clock window at every corner without a
+resize (0.681 ns at slow), and its global route leaves one router cell over.
 
 Cells and throughput
 ====================
