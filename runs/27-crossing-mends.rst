@@ -169,6 +169,22 @@ both netlists, and the strict antenna deck on the 1.6 top (0 markers).
 CI from a clean clone of commit 6ccf99d with an empty HOME passed its 36 steps in 1,332 s, with the 1.6
 top's coverage and mutants (441 s) on the mended sources, while a clean build of all levels ran beside it.
 
+Mutants
+-------
+
+Both tops' mutant checks pass with 26 of 30 (all) and 19 of 20 (control). Survivors 1, 7, 11 and 22 of the
+first draw are those of runs/22, which the fault bench and the inside build catch. The control draw's
+survivor is new, in the mended status handshake::
+
+  survivor 94 (control): ddn_config_sync.sv:356: config_sync.status_load stuck at 1 as the condition of
+  'if (status_load) begin', in the logic of config_sync.status_errors
+
+With it the fabric side loads the held snapshot at every ``hclk`` edge, so each new value reaches the
+registers up to about two ``hclk`` cycles before the synchronized toggle would bring it, and never a value
+that the compute side did not hold. The interface bounds the latency from above only, so no check at the
+ports tells the two apart in a simulation of the RTL. What the mutant breaks is the crossing's
+qualification, which sign-off's crossings check judges on the netlist. It stays listed as a survivor.
+
 Not done
 --------
 
