@@ -68,8 +68,9 @@ top-floorplan-check: top-final
 # Release 1.1's levels, release 1.3's tile and release 1.5's pin list come first, since both later
 # builds read them. Releases 1.2 to 1.5 and
 # release 1.6 are then built in two makes side by side. The sign-offs and the strict antenna decks then
-# run three at a time, each top after the sign-off of the tile whose report it reads: a top's sign-off
-# holds up to 11 GB, and four at once ran out of the machine's 47 GB (runs/26). Every tool and
+# run two at a time, each top after the sign-off of the tile whose report it reads: a top's sign-off
+# holds up to 11 GB, and four at once (runs/26) and then three (runs/27) ran out of the machine's 47 GB,
+# the kernel killing a check's process. Every tool and
 # sign-off keeps THREADS threads. A failed check does not stop the others, and the status is that of
 # the whole.
 SIGNOFF_BASE = top-final tile-clock-check top-scan-check spare-tile $(BUILD)/mbist/pin_places.tcl $(ANTENNA)/strict.drc
@@ -83,7 +84,7 @@ SIGNOFF_FAST := fast-tile-final fast-tile-picture fast-top-final fast-top-pictur
 SIGNOFF_RUNS := $(addprefix signoff-,ddn_tile ddn_top ddn_top_eco ddn_tile_spare ddn_top_spare ddn_top_metal \
   ddn_top_mbist ddn_tile_150 ddn_top_150 ddn_top_150_drc) \
   top-antenna-strict metal-antenna-strict mbist-antenna-strict fast-antenna-strict
-SIGNOFF_JOBS := 3
+SIGNOFF_JOBS := 2
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 
 .PHONY: signoff signoff-earlier signoff-fast $(SIGNOFF_RUNS)
