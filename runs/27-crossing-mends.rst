@@ -169,6 +169,28 @@ both netlists, and the strict antenna deck on the 1.6 top (0 markers).
 CI from a clean clone of commit 6ccf99d with an empty HOME passed its 36 steps in 1,332 s, with the 1.6
 top's coverage and mutants (441 s) on the mended sources, while a clean build of all levels ran beside it.
 
+Clean build
+-----------
+
+``make signoff`` ran from a clean clone of commit 5049242 with an empty build folder and HOME, three
+sign-offs at a time. It rebuilt every level, and the final DEFs of both mended tops and both tiles are
+byte-identical to the working build's. Every own check of the build phases passed but the 1.6 model accuracy
+report (``fast-handoff``, ``fast-flat-timing``), and ``ddn_tile``, ``ddn_tile_spare``, ``ddn_tile_150``
+(``--release``), ``ddn_top``, ``ddn_top_eco`` and ``ddn_top_spare`` gave SIGNOFF PASS (28, 29, 28, 30, 31
+and 31 checks; lock is N/A outside the checkout), as did the 1.6 top's drc with the extra rules (3 of 3).
+``ddn_top_mbist`` (``--release``) passed 29 checks and record 19 of 19, but its rtl check ended in an error::
+
+  error run: read_slang: yosys exited with -9: no output
+
+The kernel had killed that yosys run for memory (6.6 GB, beside two other top sign-offs). Since the target
+failed, make did not start ``ddn_top_150``, which waits on it. The make was stopped after ``ddn_top_spare``,
+and in the same build the rtl check of ``ddn_top_mbist`` was run alone and passed, ``ddn_top_150`` with
+``--release`` gave SIGNOFF PASS (30 checks, record 19 of 19), ``ddn_top_metal`` SIGNOFF PASS (31 checks),
+and the hand-off read-backs of all six levels' constraints passed, with the 1.5 top's memory test power and
+the 1.3 and 1.4 margins. The strict antenna decks report 0 markers on all four tops; those of the 1.4 and 1.5 tops
+were read from their reports by hand, since the stopped make did not file them. ``make signoff`` now runs
+two sign-offs at a time.
+
 Mutants
 -------
 
