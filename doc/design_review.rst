@@ -359,7 +359,7 @@ The testbench runs named below are those of the top-level testbench. Checks name
      - ``make signoff`` ran its seven sign-offs one after another, 176 minutes from a clean clone.
      - low
      - Release 1.1's levels are built first, releases 1.2 to 1.5 and release 1.6 then in two makes side by side, and the ten sign-off runs two at a time, each after its tile's, since four and then three at once ran out of memory.
-     - ``make signoff`` from a clean clone (runs/26)
+     - ``make signoff`` from a clean clone (runs/26, runs/27); two at a time not yet run
    * - C1
      - ``hresetn`` 1 to 3 ``hclk`` cycles after the edge that loads the transfer copy with a committed set (``FRAME_ROWS`` 1), or 2 to 5 cycles into the resend after ``rst_n``: the copy reloaded from the registers' reset values at the first edge under the reset while the compute side still sampled the request that the reset had cut, so a frame started under ``hresetn`` on 192 rows, the defaults or a mix. R3's fix held only with the request open.
      - high
